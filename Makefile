@@ -15,7 +15,10 @@ SHELL       := /bin/bash
 DESIGN      := yalu_seg
 BUILD       ?= build
 THREADS     ?= 4
-LAYER_RC    ?= $(BUILD)/tech/layer_rc.tcl
+# Layer RC of the wire estimates. The kit's LEF table reads 55 to 61% below
+# extraction, so the platform's correlated table is read until this block's
+# own extraction replaces it.
+LAYER_RC    ?= $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 EXPLORATORY ?=
 
 TECH        := $(BUILD)/tech
@@ -141,7 +144,7 @@ views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib)
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
-.PHONY: check-floorplan cases ci signoff scan-sim four-state clock-report rc-correlation
+.PHONY: check-floorplan cases ci signoff scan-sim four-state clock-report reset-paths rc-correlation
 
 CHECK_DB ?= $(BLOCK)/gpl.odb
 
@@ -168,6 +171,13 @@ clock-report:
 	CLOCK_DB=$(CLOCK_DB) timeout 3600 openroad -no_init -no_splash -exit flow/reports/clock_report.tcl
 	CLOCK_DB=$(CLOCK_DB) timeout 3600 openroad -no_init -no_splash -exit tests/clock_report_fails.tcl
 
+# Timed paths from the core reset synchronizer to the map SRAM pins
+RESET_DB ?= $(BLOCK)/place.odb
+
+reset-paths:
+	RESET_DB=$(RESET_DB) timeout 3600 openroad -no_init -no_splash -exit flow/reports/reset_paths.tcl
+	RESET_DB=$(RESET_DB) timeout 3600 openroad -no_init -no_splash -exit tests/reset_paths_fails.tcl
+
 # Layer RC and setup slack at global route against sign-off's
 rc-correlation:
 	THREADS=$(THREADS) timeout 7200 openroad -no_init -no_splash -exit flow/reports/rc_correlation.tcl
@@ -187,6 +197,7 @@ signoff: finish views
 	$(MAKE) scan-sim || status=1; \
 	$(MAKE) four-state || status=1; \
 	$(MAKE) clock-report CLOCK_DB=$(BLOCK)/final.odb || status=1; \
+	$(MAKE) reset-paths RESET_DB=$(BLOCK)/final.odb || status=1; \
 	$(MAKE) rc-correlation || status=1; \
 	exit $$status
 

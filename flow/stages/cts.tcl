@@ -32,15 +32,21 @@ repair_design
 # Setup and hold repair
 # ----------------------------------------------------------------------------
 # Repair sees the slow and fast corners together. Hold keeps 0.10 ns in
-# hand, because placement estimates read hold about that much better than
-# extraction on the routed block.
-set hold_margin 0.10
+# hand for what routing takes from it, which was 0.04 ns from this stage's
+# estimate to extraction on the first routed block.
 repair_timing -setup -setup_margin [expr {$cts(margin) + 0.05}]
-repair_timing -hold -hold_margin $hold_margin -setup_margin $cts(margin)
+repair_timing -hold -hold_margin 0.10 -setup_margin $cts(margin)
 
 # ----------------------------------------------------------------------------
 # Detailed placement
 # ----------------------------------------------------------------------------
+detailed_placement
+
+# The first setup pass can stop short on clock gate enables, whose gates
+# are clocked about 1.2 ns ahead of their registers. A second pass on the
+# legal placement finishes them with a few resized cells.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin [expr {$cts(margin) + 0.05}]
 detailed_placement
 global_connect
 

@@ -24,11 +24,21 @@ if {[catch {global_route -congestion_iterations 50 -congestion_report_file $fold
 }
 
 # ----------------------------------------------------------------------------
+# Antennas after global routing
+# ----------------------------------------------------------------------------
+# Diodes go in first, so that hold repair sees their load. Diodes added
+# after it on an SRAM clock net once cost the macro inputs 0.1 ns of hold.
+set diode [lindex $tech(antenna_cell) 0]
+repair_antennas $diode -iterations 5
+check_antennas -report_file $folder/antenna_grt.rpt
+
+# ----------------------------------------------------------------------------
 # Repair on global routes
 # ----------------------------------------------------------------------------
-# Routed wires run longer than the placement estimate, mostly on nets that
-# cross a macro row, so slew, setup and hold are repaired once more on the
-# global routes. Each pass moves cells, and only the nets they touch are
+# Routed wires run longer than the placement estimate, so slew, setup and
+# hold are repaired once more on the global routes. Hold keeps 0.05 ns in
+# hand, half the clock tree stage's, because global routes read hold close
+# to extraction. Each pass moves cells, and only the nets they touch are
 # routed again.
 proc reroute_moved_cells {} {
     global_route -start_incremental
@@ -45,23 +55,17 @@ repair_timing -setup -setup_margin $route(margin)
 repair_timing -hold -hold_margin 0.05 -setup_margin $route(margin)
 reroute_moved_cells
 
-estimate_parasitics -global_routing
-report_stage_timing grt
-
 # ----------------------------------------------------------------------------
-# Antennas after global routing
+# Timing on global routes
 # ----------------------------------------------------------------------------
-# Global routes miss some of the detailed router's detours, so the repair
-# here aims 30% under the ratio, and a later round costs a full route.
-set diode [lindex $tech(antenna_cell) 0]
-repair_antennas $diode -iterations 5 -ratio_margin 30
-check_antennas -report_file $folder/antenna_grt.rpt
-
-# The global-route database is kept for the RC correlation, which compares
-# these estimates with extraction on the routed block.
+# Reported here, because the detailed router leaves the global routes stale.
+# The finish stage times the routed block on extraction. The database is
+# kept for the RC correlation, which compares these estimates with it.
 estimate_parasitics -global_routing
+report_stage_timing route
+report_checks -path_delay max -scenes $timing(setup_corner) -group_path_count $timing(paths) \
+    -fields {slew capacitance fanout} -format full_clock_expanded -digits 3 > $folder/setup_$timing(setup_corner).rpt
 write_db [stage_odb grt]
-write_guides $flow(block)/grt.guide
 
 # ----------------------------------------------------------------------------
 # Detailed routing
@@ -124,15 +128,5 @@ filler_placement $tech(fill_cells)
 check_placement -verbose -report_file_name $folder/check_placement.rpt
 global_connect
 check_layout route
-
-# ----------------------------------------------------------------------------
-# Timing
-# ----------------------------------------------------------------------------
-# Global-route estimates. The stage margin is judged on extraction in the
-# finish stage.
-estimate_parasitics -global_routing
-report_stage_timing route
-report_checks -path_delay max -scenes $timing(setup_corner) -group_path_count $timing(paths) \
-    -fields {slew capacitance fanout} -format full_clock_expanded -digits 3 > $folder/setup_$timing(setup_corner).rpt
 
 save_stage route

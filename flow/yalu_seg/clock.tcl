@@ -31,7 +31,7 @@ foreach iterm [$clock_net getITerms] {
 }
 set sram_names [lmap iterm $sram_pins { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
 foreach name $design(memories) {
-    if {![llength [lsearch -glob $sram_names "${name}\[./\]*"]]} {
+    if {[lsearch -glob $sram_names "${name}\[./\]*"] < 0} {
         error "clock: no clock pin of $name on the clk net"
     }
 }
@@ -78,9 +78,9 @@ delete_clock [get_clocks sram_branch]
 # On small gated branches the tree builder can hang 16 buffers on the first
 # one. Those loads are split by position into groups of eight at most, each
 # behind a buffer of its own, so every load gets the same extra stage.
-set fanout_limit $cts(cluster_size)
-set split_buffer [lindex $tech(cts_buffers) end]
-set split_buffers   0
+set fanout_limit  $cts(cluster_size)
+set split_buffer  [lindex $tech(cts_buffers) end]
+set split_buffers 0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
     set loads {}
@@ -109,10 +109,27 @@ foreach net [$block getNets] {
 puts "clock: $split_buffers buffers split clock nets over the fanout limit"
 
 # ----------------------------------------------------------------------------
+# SRAM leaf buffers
+# ----------------------------------------------------------------------------
+# The builder hangs up to eight macro clock pins, a millimetre apart, on one
+# leaf, which left 0.5 ns of slew at the pins. Every macro gets a buffer of
+# its own in front of its clock pins.
+foreach name $design(memories) {
+    set pins [lsearch -all -inline -glob $sram_names "${name}\[./\]*"]
+    set boxes [lmap pin $pins { [$block findITerm $pin] getBBox }]
+    set x [average [lmap box $boxes { expr {([$box xMin] + [$box xMax]) / 2} }]]
+    set y [average [lmap box $boxes { expr {([$box yMin] + [$box yMax]) / 2} }]]
+    insert_buffer -buffer_cell $split_buffer -net [[[$block findITerm [lindex $pins 0]] getNet] getName] \
+        -load_pins $pins -load_pins_on_diff_nets -buffer_name clock_sram_leaf \
+        -location [list [$block dbuToMicrons $x] [$block dbuToMicrons $y]]
+}
+
+# ----------------------------------------------------------------------------
 # Legal tree
 # ----------------------------------------------------------------------------
-# The builder drops its buffers where the tree wants them, some in macro
-# halos, so they are legalized before any arrival is measured.
+# The builder leaves its buffers off the legal sites, some nearly 200 um
+# from the nearest free one, so they are legalized before any arrival is
+# measured.
 detailed_placement
 
 # ----------------------------------------------------------------------------
@@ -176,10 +193,11 @@ close $handle
 
 set outside {}
 foreach entry $port_offsets {
-    if {abs([lindex $entry 0]) > $port_window} { lappend outside $entry }
+    lassign $entry offset name
+    if {abs($offset) > $port_window} { lappend outside [format "%s %+.3f" $name $offset] }
 }
 if {[llength $outside]} {
-    error "clock: [llength $outside] pixel port registers lie outside +-$port_window ns of the mean: [lrange $outside 0 4]"
+    error "clock: [llength $outside] pixel port registers lie outside +-$port_window ns of the mean: [join [lrange $outside 0 4] {, }]"
 }
 puts [format "clock: %d pixel port registers within %+.3f to %+.3f ns of the mean" \
           [llength $port_offsets] [lindex $port_offsets 0 0] [lindex $port_offsets end 0]]
