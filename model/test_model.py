@@ -13,8 +13,8 @@ import numpy as np
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
-from yalu_model import (BEATS, COLUMNS, SEEDS_MAX, SUM_MAX, Record,
-                        Segmenter, capacity_bounds, map_words)
+from yalu_model import (BEATS, COLUMNS, SEEDS_MAX, SUM_MAX, Record, Segmenter,
+                        capacity_bounds, map_words)
 
 LOW = 40
 HIGH = 200
@@ -175,6 +175,40 @@ class ModelTest(unittest.TestCase):
         self.assertEqual((overflowed[0].area, overflowed[0].x_min), (73, 4 * 127 + 1))
         self.assertEqual(len(model.records), 128)
 
+    # Seven bars hold labels 1 to 7 of eight. A run meets bar 3 in its own
+    # line with the overflow label, which the sweep frees two line ends later.
+    def test_overflow_label_is_taken_again_after_its_merge(self):
+        image = np.zeros((7, COLUMNS), np.int64)
+        image[1:6, 1:29:4] = 90
+        image[1, 1:29:4] = 255
+        image[2, 11:13] = 90
+        image[3, 801] = 90
+        image[4, 1001] = 255
+        model = segment(image, labels=8)
+        statistics = model.table.statistics()
+        self.assertEqual((statistics["overflow_new"], statistics["overflow_merged"],
+                          statistics["overflow_join_merged"]), (2, 1, 1))
+        self.assertEqual(model.counters["overflow_runs"], 3)
+        overflowed = [(group, record.area, record.x_min, record.x_max)
+                      for group, record in model.records if record.overflow]
+        self.assertEqual(overflowed, [(5, 1, 1001, 1001), (6, 8, 11, 801)])
+        self.assertEqual(len(model.records), 8)
+        self.assertEqual(statistics["close_differs"], 0)
+
+    # Label 2 is merged into label 1 in line 2 and is not stored again, so the
+    # sweep frees it for the speck of line 3 while its component is open.
+    def test_merged_label_is_freed_before_its_component_closes(self):
+        image = np.zeros((6, COLUMNS), np.int64)
+        image[1, (1, 9)] = 255
+        image[2, 1:10] = 90
+        image[3, 1] = 90
+        image[1:5, 17:34:4] = 255
+        image[3, 1001] = 255
+        model = segment(image, labels=8)
+        self.assertEqual(model.counters["overflow_runs"], 0)
+        self.assertEqual(len(model.records), 7)
+        self.assertFalse(any(record.overflow for _, record in model.records))
+
     def test_capacity_bound_counts_older_roots(self):
         image = np.zeros((6, COLUMNS), np.int64)
         image[0, 0:60:4] = 255
@@ -191,6 +225,34 @@ class ModelTest(unittest.TestCase):
             expected = flood_fill_records(image, 2)
             seen = sorted((group, record.pack()) for group, record in model.records)
             self.assertEqual(seen, expected)
+
+    def test_table_follows_segmenter(self):
+        rng = np.random.default_rng(12)
+        image = np.where(rng.random((10, COLUMNS)) < 0.02, rng.integers(LOW, 256, (10, COLUMNS)), 0)
+        image[4, 1:4 * 200:4] = 255
+        model = segment(image, labels=128)
+        statistics = model.table.statistics()
+        self.assertGreater(model.counters["overflow_runs"], 0)
+        self.assertEqual(statistics["overflow_runs"], model.counters["overflow_runs"])
+        self.assertEqual((statistics["close_differs"], statistics["saturation_differs"]), (0, 0))
+
+    def test_table_counts_member_reuse(self):
+        image = np.zeros((7, COLUMNS), np.int64)
+        image[1, 30] = 255
+        image[2, 0] = 255
+        image[2, 2:30] = 90
+        image[4:6, 160] = 255
+        image[4:6, 162] = 255
+        statistics = segment(image, labels=128).table.statistics()
+        self.assertEqual((statistics["reuse_closed"], statistics["reuse_member"]), (1, 1))
+        self.assertEqual(statistics["close_differs"], 0)
+
+    def test_table_counts_saturated_field(self):
+        image = np.zeros((1, COLUMNS), np.int64)
+        image[0, 0:64] = 255
+        statistics = segment(image, labels=128).table.statistics()
+        self.assertEqual((statistics["saturated_records"], statistics["saturated_seeds"],
+                          statistics["saturated_area"], statistics["saturated_sum"]), (1, 1, 0, 0))
 
 
 if __name__ == "__main__":

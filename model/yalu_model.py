@@ -3,6 +3,8 @@
 # Reference model of the segmenter
 # ============================================================================
 
+from collections import Counter
+
 import numpy as np
 
 COLUMNS = 2048
@@ -13,6 +15,18 @@ AREA_MAX = (1 << 20) - 1
 SUM_MAX = (1 << 28) - 1
 SEEDS_MAX = (1 << 6) - 1
 LINE_MASK = 0xFFFF
+
+# Label given to a new component
+LABEL_ORDINARY = 0
+LABEL_OVERFLOW_NEW = 1
+LABEL_OVERFLOW_JOIN = 2
+
+# Cycles counted from a line close: S2 of the first beat of the next line,
+# first label judged by the sweep, and the stop of the walk for a closed
+# component (judge to release, then the walk resumes one label further).
+BEAT_START_CYCLES = 5
+SWEEP_START_CYCLES = 2
+CLOSE_CYCLES = 6
 
 
 # ----------------------------------------------------------------------------
@@ -139,17 +153,15 @@ class Record:
 
 class Segmenter:
 
-    def __init__(self, words, min_area=1, labels=LABELS):
+    def __init__(self, words, min_area=1, labels=LABELS, sweep_start=SWEEP_START_CYCLES):
         self.low, self.high = map_thresholds(words)
         self.min_area = min_area
-        self.labels = labels
+        self.table = LabelTable(labels, sweep_start)
 
         # union-find over components, records kept at the roots
         self.parent = []
         self.record = []
-        self.held = []
         self.open_roots = set()
-        self.live_labels = 0
         self.overflow_node = None
 
         self.previous = np.full(COLUMNS, -1, np.int64)
@@ -191,11 +203,10 @@ class Segmenter:
     # Union-find
     # ------------------------------------------------------------------------
 
-    def _node(self, held):
+    def _node(self):
         node = len(self.parent)
         self.parent.append(node)
         self.record.append(None)
-        self.held.append(held)
         self.open_roots.add(node)
         return node
 
@@ -217,23 +228,24 @@ class Segmenter:
         self.parent[merged] = kept
         self.record[kept].merge(self.record[merged])
         self.record[merged] = None
-        self.held[kept] += self.held[merged]
-        self.held[merged] = 0
         self.open_roots.discard(merged)
+        self.table.model_union(kept, merged)
         return kept
 
-    # Ordinary labels run out at LABELS - 1. Sweeps are complete at every line
-    # end here, so the overflow label is taken exactly when the hardware takes
-    # it with an idle sweep.
-    def _new_label(self):
-        if self.live_labels < self.labels - 1:
-            self.live_labels += 1
-            return self._node(1), False
+    # The label table decides which label a new component gets. While the
+    # overflow label is allocated, its component is the one that holds the
+    # node of its last allocation.
+    def _new_label(self, kind):
+        if kind == LABEL_ORDINARY:
+            return self._node(), False
         self.counters["overflow_runs"] += 1
-        if self.overflow_node is None:
-            self.overflow_node = self._node(0)
+        if kind == LABEL_OVERFLOW_NEW:
+            self.overflow_node = self._node()
             return self.overflow_node, True
-        return self._find(self.overflow_node), True
+        root = self._find(self.overflow_node)
+        if root not in self.open_roots:
+            raise RuntimeError("the overflow label joins a closed component")
+        return root, True
 
     # ------------------------------------------------------------------------
     # Line processing
@@ -253,6 +265,10 @@ class Segmenter:
         edges = np.diff(np.concatenate(([0], foreground.astype(np.int8), [0])))
         starts = np.flatnonzero(edges == 1)
         ends = np.flatnonzero(edges == -1) - 1
+
+        # labels of new components from the table
+        group = self.line_end
+        kinds = self.table.line(foreground, len(data), self.y, group, eof)
 
         # roots looked up from the previous line, before this line's unions
         above = self.previous >= 0
@@ -277,7 +293,7 @@ class Segmenter:
             if (window >= 0).any():
                 node = self._find(int(window[window >= 0][0]))
             else:
-                node, overflow = self._new_label()
+                node, overflow = self._new_label(kinds[first])
 
             run = Record.run(pixels[first:last + 1], seed[first:last + 1], first, self.y, overflow)
             root = self._find(node)
@@ -285,6 +301,7 @@ class Segmenter:
                 self.record[root] = run
             else:
                 self.record[root].merge(run)
+            self.table.model_run(root, pixels[first:last + 1], seed[first:last + 1])
 
             neighbours = self.previous[max(first - 1, 0):last + 2]
             for neighbour in np.unique(neighbours[neighbours >= 0]):
@@ -294,7 +311,6 @@ class Segmenter:
             run_nodes.append(root)
 
         # sweep
-        group = self.line_end
         touched = {self._find(node) for node in run_nodes}
         if eof:
             closing = set(self.open_roots)
@@ -317,17 +333,324 @@ class Segmenter:
 
     def _close(self, root, group):
         record = self.record[root]
-        if record.seeds >= 1 and record.area >= self.min_area:
+        emitted = record.seeds >= 1 and record.area >= self.min_area
+        if emitted:
             self.records.append((group, record.copy()))
             self.counters["records"] += 1
         else:
             self.counters["dropped"] += 1
-
-        self.live_labels -= self.held[root]
-        self.held[root] = 0
+        self.table.model_close(root, group, record, emitted)
         self.open_roots.discard(root)
-        if self.overflow_node is not None and self._find(self.overflow_node) == root:
-            self.overflow_node = None
+
+
+# ----------------------------------------------------------------------------
+# Label table
+# ----------------------------------------------------------------------------
+
+TABLE_COUNTS = ("reuse_closed", "reuse_member", "reuse_closed_eof", "reuse_member_eof",
+                "overflow_new", "overflow_merged", "overflow_join_merged", "overflow_runs",
+                "saturated_records", "saturated_seeds", "saturated_area", "saturated_sum",
+                "close_differs", "saturation_differs")
+
+
+# Equivalence table and sweep with the label numbers of the design. Each line
+# is replayed beat by beat before the segmenter labels it, and the kind of
+# label taken by each new component is handed back by its first column. Beat
+# and sweep times are estimates, so the case writer replays every case again
+# with the sweep done before the line starts and with the sweep started after
+# the line. The closed components are compared with the segmenter's to catch
+# a replay that has drifted.
+class LabelTable:
+
+    def __init__(self, labels=LABELS, sweep_start=SWEEP_START_CYCLES):
+        self.labels = labels
+        self.sweep_start = sweep_start
+        size = labels + 1
+        self.allocated = np.zeros(size, bool)
+        self.root = np.zeros(size, np.int64)
+        self.touched_streaming = np.zeros(size, bool)
+        self.touched_finished = np.zeros(size, bool)
+        self.stored_streaming = np.zeros(size, bool)
+        self.stored_finished = np.zeros(size, bool)
+        self.snapshot = np.zeros(size, bool)
+        self.extent = [None] * size
+        self.previous = np.zeros(COLUMNS + 1, np.int64)
+
+        self.sweep_active = False
+        self.sweep_eof = False
+        self.sweep_group = 0
+        self.sweep_label = 1
+        self.sweep_time = 0
+        self.sweep_release = None
+        self.freed_by_close = {}
+
+        self.exact = {}
+        self.counts = dict.fromkeys(TABLE_COUNTS, 0)
+        self.reuse_margin = None
+        self.closes = []
+        self.model_closes = []
+
+    # ------------------------------------------------------------------------
+    # Segmenter hooks
+    # ------------------------------------------------------------------------
+
+    def model_run(self, root, pixels, seeds):
+        area, total, count = self.exact.get(root, (0, 0, 0))
+        self.exact[root] = (area + len(pixels), total + int(pixels.sum()), count + int(seeds.sum()))
+
+    def model_union(self, kept, merged):
+        first = self.exact.pop(merged, (0, 0, 0))
+        second = self.exact.get(kept, (0, 0, 0))
+        self.exact[kept] = tuple(a + b for a, b in zip(first, second))
+
+    def model_close(self, root, group, record, emitted):
+        area, total, seeds = self.exact.pop(root, (0, 0, 0))
+        fields = {"saturated_seeds": seeds > SEEDS_MAX, "saturated_area": area > AREA_MAX,
+                  "saturated_sum": total > SUM_MAX}
+        if any(fields.values()) != record.saturated:
+            self.counts["saturation_differs"] += 1
+        if emitted and record.saturated:
+            self.counts["saturated_records"] += 1
+            for name, hit in fields.items():
+                self.counts[name] += int(hit)
+        self.model_closes.append((group, record.area, record.x_min, record.x_max,
+                                  record.y_min, record.y_max))
+
+    # ------------------------------------------------------------------------
+    # Table operations
+    # ------------------------------------------------------------------------
+
+    def _free(self, label):
+        self.allocated[label] = False
+        self.snapshot[label] = False
+        self.touched_streaming[label] = False
+        self.touched_finished[label] = False
+        self.stored_streaming[label] = False
+        self.stored_finished[label] = False
+
+    def _allocate(self, label, time):
+        self.allocated[label] = True
+        self.root[label] = label
+        self.touched_streaming[label] = False
+        self.touched_finished[label] = False
+        self.stored_streaming[label] = False
+        self.stored_finished[label] = False
+        self.extent[label] = None
+
+        # label freed by a close of this sweep and not yet judged by it
+        member = self.freed_by_close.pop(label, None)
+        if member is None or not self.sweep_active or self.sweep_label > label:
+            return
+        suffix = "_eof" if self.sweep_eof else ""
+        self.counts["reuse_closed" + suffix] += 1
+        if member:
+            self.counts["reuse_member" + suffix] += 1
+        margin = self.sweep_time + (label - self.sweep_label) - time
+        self.reuse_margin = margin if self.reuse_margin is None else min(self.reuse_margin, margin)
+
+    # The overflow label when free, otherwise the root of its component
+    def _overflow_label(self, time):
+        overflow = self.labels
+        self.counts["overflow_runs"] += 1
+        if not self.allocated[overflow]:
+            self._allocate(overflow, time)
+            self.counts["overflow_new"] += 1
+            return overflow, LABEL_OVERFLOW_NEW
+        if self.root[overflow] != overflow:
+            self.counts["overflow_join_merged"] += 1
+        return int(self.root[overflow]), LABEL_OVERFLOW_JOIN
+
+    def _union(self, kept, merged):
+        members = self.allocated & (self.root == merged)
+        self.root[members] = kept
+        self.touched_streaming[kept] = True
+        if merged == self.labels:
+            self.counts["overflow_merged"] += 1
+        self.extent[kept] = self._join(self.extent[kept], self.extent[merged])
+        self.extent[merged] = None
+
+    @staticmethod
+    def _join(first, second):
+        if first is None or second is None:
+            return first if second is None else second
+        return (first[0] + second[0], min(first[1], second[1]), max(first[2], second[2]),
+                min(first[3], second[3]), max(first[4], second[4]))
+
+    # ------------------------------------------------------------------------
+    # Sweep
+    # ------------------------------------------------------------------------
+
+    def _advance(self, time):
+        while self.sweep_active:
+            if self.sweep_release is not None:
+                if self.sweep_release[1] > time:
+                    break
+                self._release()
+            elif self.sweep_time <= time:
+                self._judge()
+            else:
+                break
+
+    def _next_event(self):
+        return self.sweep_time if self.sweep_release is None else self.sweep_release[1]
+
+    def _judge(self):
+        label = self.sweep_label
+        if label > self.labels:
+            self.sweep_active = False
+            return
+        if self.snapshot[label]:
+            root = self.allocated[label] and self.root[label] == label
+            stored = self.stored_finished[label] or self.stored_streaming[label]
+            if root and (self.sweep_eof or not self.touched_finished[label]):
+                self.sweep_release = (label, self.sweep_time + CLOSE_CYCLES - 1)
+                return
+            if not root and (self.sweep_eof or not stored):
+                self._free(label)
+            else:
+                self.snapshot[label] = False
+        self.sweep_label += 1
+        self.sweep_time += 1
+
+    def _release(self):
+        closed, time = self.sweep_release
+        self.sweep_release = None
+        extent = self.extent[closed]
+        if extent is not None:
+            self.closes.append((self.sweep_group,) + extent)
+        for label in np.flatnonzero(self.allocated & (self.root == closed)):
+            label = int(label)
+            self._free(label)
+            self.freed_by_close[label] = label != closed
+        self.extent[closed] = None
+        self.sweep_label = closed + 1
+        self.sweep_time = time + 2
+
+    def finish(self):
+        self._advance(float("inf"))
+
+    # ------------------------------------------------------------------------
+    # Line
+    # ------------------------------------------------------------------------
+
+    def line(self, foreground, beats, y, group, eof):
+        current = np.zeros(COLUMNS + 1, np.int64)
+        previous = self.previous
+        kinds = {}
+        delay = 0
+        for beat in np.unique(np.flatnonzero(foreground[:4 * beats]) // 4):
+            beat = int(beat)
+            base = 4 * beat
+            time = BEAT_START_CYCLES + beat + delay
+            self._advance(time)
+            pixel = [bool(foreground[base + i]) for i in range(4)]
+
+            # positions: left neighbour, then labels above columns base-1 to base+4
+            position_label = [int(current[base - 1]) if base > 0 and foreground[base - 1] else 0]
+            for column in range(base - 1, base + 5):
+                position_label.append(int(previous[column]) if 0 <= column < COLUMNS else 0)
+            nonzero = [label != 0 for label in position_label]
+
+            # components of the beat, as the labeler splits them
+            member = [0, 0, 0, 0]
+            member[2] = int(pixel[2] and not pixel[1] and pixel[0] and not nonzero[3])
+            member[3] = int(pixel[3] and ((pixel[2] and member[2] == 1)
+                                          or (not pixel[2] and pixel[1] and not nonzero[4])
+                                          or (not pixel[2] and not pixel[1] and pixel[0])))
+            components = []
+            pairs = 0
+            for component in range(2):
+                pixels = [i for i in range(4) if pixel[i] and member[i] == component]
+                touch = [False] * 7
+                for i in pixels:
+                    if i == 0:
+                        touch[0] = True
+                    for offset in (1, 2, 3):
+                        touch[i + offset] = True
+                touch = [t and n for t, n in zip(touch, nonzero)]
+                heads = int(touch[0] and not touch[1] and not touch[2]) + int(touch[1])
+                heads += sum(touch[p] and not touch[p - 1] for p in range(2, 7))
+                pairs += max(heads - 1, 0)
+                labels = [position_label[p] for p in range(7) if touch[p]]
+                components.append((pixels, labels))
+
+            # two unions take a second S2 cycle
+            if pairs >= 2:
+                delay += 1
+                time += 1
+                self._advance(time)
+
+            # unions, smaller root kept
+            for pixels, labels in components:
+                roots = sorted({int(self.root[label]) for label in labels})
+                for merged in roots[1:]:
+                    kept = int(self.root[roots[0]])
+                    merged = int(self.root[merged])
+                    if kept != merged:
+                        self._union(min(kept, merged), max(kept, merged))
+
+            # new labels: lowest free for the first component, highest for the second
+            needs = [bool(pixels) and not labels for pixels, labels in components]
+            overflow = [False, False]
+            while any(needs):
+                free = np.flatnonzero(~self.allocated[1:self.labels]) + 1
+                ordinary = [len(free) >= 1, len(free) >= (2 if needs[0] else 1)]
+                overflow = [needs[c] and not ordinary[c] for c in range(2)]
+                if not any(overflow) or not self.sweep_active:
+                    break
+                wait = max(self._next_event() - time, 1)
+                delay += wait
+                time += wait
+                self._advance(time)
+
+            for component, (pixels, labels) in enumerate(components):
+                if not pixels:
+                    continue
+                if overflow[component]:
+                    label, kinds[base + pixels[0]] = self._overflow_label(time)
+                elif needs[component]:
+                    label = int(free[0] if component == 0 else free[-1])
+                    self._allocate(label, time)
+                    kinds[base + pixels[0]] = LABEL_ORDINARY
+                else:
+                    label = int(self.root[labels[0]])
+
+                # label line, flags and the component's extent
+                self.stored_streaming[label] = True
+                self.touched_streaming[label] = True
+                for i in pixels:
+                    current[base + i] = label
+                extent = (len(pixels), base + pixels[0], base + pixels[-1], y, y)
+                self.extent[label] = self._join(self.extent[label], extent)
+
+        # the line closes once the sweep of the line end before it is done
+        self.finish()
+        self.touched_finished[:] = self.touched_streaming
+        self.touched_streaming[:] = False
+        self.stored_finished[:] = self.stored_streaming
+        self.stored_streaming[:] = False
+        self.snapshot[:] = self.allocated
+        self.sweep_active = True
+        self.sweep_eof = eof
+        self.sweep_group = group
+        self.sweep_label = 1
+        self.sweep_time = self.sweep_start
+        self.freed_by_close = {}
+        self.previous = np.zeros(COLUMNS + 1, np.int64) if eof else current
+        return kinds
+
+    # ------------------------------------------------------------------------
+    # Results
+    # ------------------------------------------------------------------------
+
+    def statistics(self):
+        self.finish()
+        counts = dict(self.counts)
+        difference = Counter(self.closes)
+        difference.subtract(Counter(self.model_closes))
+        counts["close_differs"] = sum(abs(count) for count in difference.values())
+        counts["reuse_margin"] = self.reuse_margin
+        return counts
 
 
 # ----------------------------------------------------------------------------
