@@ -88,9 +88,9 @@ set_false_path -hold -from [get_ports {scan_in[*]}]
 # ----------------------------------------------------------------------------
 # Resets
 # ----------------------------------------------------------------------------
-# rst_n and presetn assert asynchronously and are released through the reset
-# synchronizers, so each is bounded to one period of its own clock instead of
-# being timed against it.
+# rst_n is sampled by the two flops of its synchronizer, and presetn asserts
+# asynchronously and is released through its own. Neither pin is timed against
+# its clock, so each is bounded to one period of that clock.
 set_max_delay 8.70 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay 20.0 -from [get_ports presetn]

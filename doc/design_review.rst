@@ -344,3 +344,92 @@ cases. None of the rows changes which components are merged.
        case with about 120 components closing at one line end, 60
        continuing and a line of 100 new ones would force it.
      - Bench run backpressure. The exact case is not covered.
+
+3. Second review of the plan
+============================
+
+A second reading of the plan against the block requirements gave the six
+cases below. Each was checked on the design as built, by a bench run, an RTL
+assertion or a timing check, and the design was changed only where the case
+failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 30
+     - The sweep closes root 3 and frees its member 150. Runs of the next
+       line take 3 and 150 again before the sweep reaches 150, which then
+       reads as an untouched root of the snapshot and is closed while in
+       use.
+     - High
+     - No change. Freeing a label clears its snapshot flag in the same
+       cycle, for every label of the closed component, so a label taken
+       again is not judged until the next line end.
+     - RTL assertion ``taken_unjudged`` on every allocation. Case
+       label_reuse (six member labels taken again ahead of the sweep at an
+       ordinary line end and six at ``pix_eof``).
+   * - 31
+     - ``rst_n`` asserted 0.3 ns after a ``clk`` edge clears the map
+       address and enable flops inside the macro's 0.85 ns hold window, so
+       a map write can disturb another word. Static timing did not check the
+       asynchronous assertion, and zero-delay simulation shows nothing.
+     - High
+     - Fixed. ``rst_n`` is sampled by the two flops of its synchronizer, so
+       the ``clk`` reset is asserted and released on a ``clk`` edge, and its
+       paths through the clear pins to the map SRAM are timed (Yalu-SEG
+       specification, section 9).
+     - Flow check reset-paths (76 timed map pins at each corner, and a
+       failure on a copy whose clear pins are driven from the pin). Bench
+       run clk_reset with the reset dropped 0.3 ns after an edge during
+       map writes.
+   * - 32
+     - Word 0 is prefetched after the last beat of a frame. A map load in
+       the gap between frames changes the SRAM but not the held word, so
+       columns 0 to 3 of the next frame's first beat use old thresholds.
+     - Medium
+     - No change. A map write before the first beat of a line restarts
+       the prefetch from column 0 (Yalu-SEG interface, section 6).
+     - Bench run apb, with a map reload between frames and a write in the
+       line blanking, each with a pixel that only one of the maps makes a
+       seed.
+   * - 33
+     - Overflow run X takes label ``LABELS`` and is merged into root 5. A
+       later isolated overflow run Y either updates a record that is never
+       emitted or joins component 5.
+     - Medium
+     - No change to the RTL. Y joins the root of the overflow label, so
+       its pixels are counted in record 5, which carries the overflow flag.
+       Once the sweep has freed the merged overflow label, the next overflow
+       run starts a new flagged component. The specification now states
+       both, and the reference model, which kept joining the old component,
+       was corrected to the specification.
+     - Cases overflow_merged (24 runs joining the merged overflow label) and
+       overflow_freed (the overflow label freed and taken again five
+       times).
+   * - 34
+     - After a ``clk`` reset alone, ``MIN_AREA`` on the ``clk`` side returns
+       to 1 while the APB register still reads 20, and a frame ending soon
+       after the reset is judged with 1.
+     - Medium
+     - Fixed. The ``pclk`` side already sent ``MIN_AREA`` again after the
+       reset. The discard window now stays open until that value has been
+       received, so no root is judged with the reset value.
+     - Bench run clk_reset, with a frame end right after the reset and
+       components of area 10 and 30 at a minimum of 20.
+   * - 35
+     - A component of 65,536 bright seed pixels overflows a 16-bit area or
+       seed count, which wraps to 0 and drops the largest defect.
+     - Medium
+     - No change. The record fields are 20 bits of area, 28 of sum and 6 of
+       seed count, each saturating in every run and merge and setting the
+       saturated flag (Yalu-SEG specification, section 4).
+     - RTL assertion ``merge_saturates`` on every merge. Bench run
+       long_components, with a frame of 520 full lines of bright seeds
+       (area, sum and seed count saturated) and components of 63 and 64
+       seeds, one of them joined by a union.

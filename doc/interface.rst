@@ -19,8 +19,8 @@ Yalu-SEG specification, section 11.
 Port             Dir  Width  Clock      Function
 ===============  ===  =====  =========  ===================================
 ``clk``          in   1                 Core clock, 115 MHz
-``rst_n``        in   1      async      Reset of the ``clk`` domain, active
-                                        low
+``rst_n``        in   1      ``clk``    Reset of the ``clk`` domain, active
+                                        low, sampled by a synchronizer
 ``pix_valid``    in   1      ``clk``    Beat offered
 ``pix_ready``    out  1      ``clk``    Beat can be accepted
 ``pix_data``     in   32     ``clk``    Four pixels, pixel 0 (lowest
@@ -79,11 +79,15 @@ The end of a short line is seen only with its last beat, so the beat offered
 right after it can be accepted before ``pix_ready`` falls. That beat waits
 in S0 until the short line closes.
 
-``pix_ready`` is low while ``rst_n`` is low and rises at the third ``clk``
-edge after ``rst_n`` rises. Beats are then accepted and discarded up to and
-including the next beat with ``pix_eof``, with ``pix_ready`` high. This
-applies after power-up too. Labeling starts with the beat after it.
-Discarded beats produce no record and are not counted.
+``rst_n`` is sampled on ``clk``. ``pix_ready`` falls at the second ``clk``
+edge after ``rst_n`` falls, and rises at the third ``clk`` edge after
+``rst_n`` rises. ``rst_n`` must stay low for at least three ``clk`` cycles
+with ``clk`` running. Beats are then accepted and discarded, with
+``pix_ready`` high, up to and including the first beat with ``pix_eof`` that
+arrives after the ``pclk`` side has sent MIN_AREA again (a few ``pclk``
+cycles after STATUS[0] clears). This applies after power-up too. Labeling
+starts with the beat after it. Discarded beats produce no record and are not
+counted.
 
 3. Record output
 ================
@@ -102,7 +106,9 @@ following rules apply.
 * With ``rec_tready`` held high, one record leaves every two cycles.
 * ``rec_tready`` can be low for any time. The record FIFO and then the sweep
   wait, which can hold the pixel input, but the records are the same as
-  without back-pressure.
+  without back-pressure while ordinary labels remain. Once the label table
+  is full, the timing decides which runs take the overflow label (Yalu-SEG
+  specification, section 3).
 
 The record layout is given in the Yalu-SEG specification, section 4, and the
 emission rule and order in section 5 of that document.
@@ -301,8 +307,11 @@ below.
      - Outcome
    * - ``rst_n``
      - Pixel beat offered and not yet transferred
-     - Not accepted during the reset. After it, the beat is accepted and
-       discarded, and it ends the discard window if it carries ``pix_eof``.
+     - Accepted as usual in the two ``clk`` cycles before the reset is
+       asserted, and then lost with the reset. Not accepted during the
+       reset. After it, the beat is accepted and discarded, and it ends the
+       discard window if it carries ``pix_eof`` and MIN_AREA has been
+       received again.
    * - ``rst_n``
      - Beats accepted and not yet labeled, records in the sweep or the FIFO
      - Lost, with no record and no count.
@@ -347,7 +356,7 @@ below.
      - Pixel beat offered in the first cycle after ``rst_n`` rises
      - Waits for ``pix_ready``, which rises at the third ``clk`` edge after
        ``rst_n`` rises. The beat is then accepted and discarded up to the
-       next ``pix_eof``.
+       first ``pix_eof`` after MIN_AREA has been received again.
    * - ``rst_n``
      - Record output
      - ``rec_tvalid`` stays low until the first record of the next labeled
@@ -360,11 +369,12 @@ below.
        before any waiting access, so a crossing write then gets more wait
        states and completes normally.
    * - ``rst_n``
-     - Sweep of a line end soon after the discard window
+     - Frame end soon after the reset
      - MIN_AREA on the ``clk`` side is 1 from the reset until the value sent
-       again is applied, a few ``pclk`` cycles after STATUS[0] clears. A
-       root judged in that time uses 1, which can happen only when a frame
-       ends within those cycles after the discard window.
+       again is applied, a few ``pclk`` cycles after STATUS[0] clears. The
+       discard window stays open until then, so no root is judged with the
+       reset value. A frame end that arrives earlier is discarded, and the
+       next frame is discarded too.
    * - ``presetn``
      - APB access in the first cycle after ``presetn`` rises
      - Gets wait states for the two cycles in which the reset synchronizer

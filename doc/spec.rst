@@ -198,9 +198,15 @@ about six cycles for each closed component.
 When no ordinary label is free, S2 is held while the sweep is busy. Only
 with the sweep idle does a run take the overflow label. If label ``LABELS``
 is free, it is allocated as a new label. Otherwise the run joins the root of
-label ``LABELS``. Such a run sets the overflow flag of its record, and the
-overflow component is emitted like any other. Output back-pressure therefore
-delays labeling but does not change which components are merged.
+label ``LABELS``, which is an ordinary root once a union has merged the
+overflow label into another component. The overflow label is freed like any
+other label, so after the sweep has freed it the next such run starts a new
+overflow component. Such a run sets the overflow flag of its record, and the
+overflow component is emitted like any other. While ordinary labels remain,
+output back-pressure delays labeling but does not change which components
+are merged. Once the table is full, the progress of the sweep decides which
+labels are free, so the runs that take the overflow label, and the records
+that carry its flag, can depend on the timing of the input and the output.
 
 4. Attribute records
 ====================
@@ -418,19 +424,31 @@ reset of one side cannot change it while the other side captures it. The
 low. Nothing else crosses, apart from the ``clk`` reset indicator and the
 counter snapshot registers, which are read only while they are stable.
 
-Each domain has a separate reset, asserted asynchronously and released
-through ``yalu_reset_sync``. A reset of one domain alone has the following
+Each domain has a separate reset, which passes through ``yalu_reset_sync``.
+``presetn`` is asserted asynchronously and released after two ``pclk``
+edges. ``rst_n`` is sampled by the two flops of its synchronizer, so the
+``clk`` reset is asserted at the second rising ``clk`` edge after ``rst_n``
+falls and ends at the second rising edge after it rises. ``rst_n`` must be
+held low for at least three ``clk`` cycles with ``clk`` running. The flops
+that drive the map SRAM then change only after a ``clk`` edge, and their
+paths from the reset are timed against the macro's 0.85 ns address hold like
+any other path. An asynchronous assertion could move the address of a map
+write inside that window and disturb another word. In shift mode both pins
+drive their resets directly. A reset of one domain alone has the following
 effect.
 
 * A ``clk`` reset empties the pipeline, the tables, the queue and the FIFO,
   clears the counters and their snapshots, and returns ``MIN_AREA`` on the
   ``clk`` side to 1. It holds ``pix_ready`` and ``rec_tvalid`` low and keeps
-  the threshold map. After it ends, beats are accepted and discarded up to
-  and including the next beat with ``pix_eof``, because the column count and
-  the label lines are no longer aligned with the stream. Labeling starts
-  with the beat after it. The ``clk`` side takes no command until the
-  ``pclk`` side has seen the reset, and the ``pclk`` side then sends
-  ``MIN_AREA`` again by itself before any waiting access.
+  the threshold map. The ``clk`` side takes no command until the ``pclk``
+  side has seen the reset, and the ``pclk`` side then sends ``MIN_AREA``
+  again by itself before any waiting access. After the reset ends, beats are
+  accepted and discarded up to and including the first beat with
+  ``pix_eof`` that arrives once ``MIN_AREA`` has been received again,
+  because the column count and the label lines are no longer aligned with
+  the stream and no root may be judged with the reset value. Labeling starts
+  with the beat after it. If the resent value arrives after the first frame
+  end, the next frame is discarded too.
 * A ``presetn`` reset returns the APB registers to their defaults. Labeling
   keeps running with the last ``MIN_AREA`` that the ``clk`` side received.
 
@@ -623,25 +641,34 @@ Run                  Contents
 ``workload``         Inspection frames offered at one line every 576
                      cycles, measures ``bench_line_cycles``
 ``long_components``  Components crossing many lines at high columns with
-                     over 64 labels live, components in the first beats
+                     over 64 labels live, components in the first beats,
+                     a frame of 520 full lines of seeds (area, sum and
+                     seed count saturated), seed counts of 63 and 64
 ``reuse``            Many small components over many lines, label reuse,
-                     source gaps
+                     source gaps, member labels taken again ahead of the
+                     sweep (case ``label_reuse``)
 ``specks``           Two isolated specks in one beat at every offset
 ``comb``             Combs of one-pixel and two-line teeth over solid
                      lines, latency assertion, full attribute queue
 ``backpressure``     Long ``rec_tready`` low periods, same records as
                      without back-pressure
 ``clk_reset``        ``rst_n`` in mid-line, between lines and during an
-                     APB crossing write, access after release
+                     APB crossing write, access after release, ``rst_n``
+                     dropped 0.3 ns after an edge during map writes with
+                     the whole map read back, a frame end right after the
+                     reset with ``MIN_AREA`` 20
 ``back_to_back``     Lines sent without blanking
 ``apb_reset``        ``presetn`` during a map write and a snapshot while
                      lines stream, access after release
 ``overflow``         More live components than labels, overflow label
+                     merged, joined, freed and taken again (cases
+                     ``overflow_merged`` and ``overflow_freed``)
 ``markers``          Short lines, forced line ends and ``pix_eof`` without
                      ``pix_eol``
 ``apb``              Register reset values, unmapped addresses, map
                      read-back, snapshots and map writes while lines
-                     stream, ``MIN_AREA`` at a record's area
+                     stream, ``MIN_AREA`` at a record's area, map reloads
+                     between frames and in the line blanking
 ===================  =====================================================
 
 Counters 5 and 6 depend on timing and are read but not compared by the

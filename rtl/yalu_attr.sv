@@ -548,6 +548,13 @@ module yalu_attr
   pushes_in_order : assert property (@(posedge clk) disable iff (!rst_n)
     (op1_valid -> op0_valid))
     else $error("yalu_attr: op1 pushed without op0");
+
+  // Totals saturate instead of wrapping, in every run and every union
+  merge_saturates : assert property (@(posedge clk) disable iff (!rst_n)
+    merged.area >= base.area && merged.area >= operand.area
+    && merged.sum >= base.sum && merged.sum >= operand.sum
+    && merged.seeds >= base.seeds && (merged.seeds == '1 || 12'(merged.seeds) >= operand_seeds))
+    else $error("yalu_attr: merge wrapped (area %0d, sum %0d, seeds %0d)", merged.area, merged.sum, merged.seeds);
   /* verilator lint_on SYNCASYNCNET */
 
 endmodule

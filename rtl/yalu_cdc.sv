@@ -32,6 +32,7 @@ module yalu_cdc
   input  logic                 cmd_done,
   input  logic [63:0]          map_rdata,
   output logic [AREA_BITS-1:0] min_area,
+  output logic                 min_area_received,
   output logic                 snapshot
 );
 
@@ -205,18 +206,20 @@ module yalu_cdc
   // short reset is never missed there.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      clk_down    <= 1'b1;
-      apply_state <= WAIT;
-      acknowledge <= 1'b0;
-      cmd_valid   <= 1'b0;
-      snapshot    <= 1'b0;
-      min_area    <= AREA_BITS'(1);
+      clk_down          <= 1'b1;
+      apply_state       <= WAIT;
+      acknowledge       <= 1'b0;
+      cmd_valid         <= 1'b0;
+      snapshot          <= 1'b0;
+      min_area          <= AREA_BITS'(1);
+      min_area_received <= 1'b0;
     end else begin
       clk_down  <= clk_down && !down_seen_sync;
       cmd_valid <= take;
       snapshot  <= take && (cmd_kind == CMD_SNAPSHOT);
       if (take && cmd_kind == CMD_MIN_AREA) begin
-        min_area <= cmd_data[AREA_BITS-1:0];
+        min_area          <= cmd_data[AREA_BITS-1:0];
+        min_area_received <= 1'b1;
       end
 
       case (apply_state)

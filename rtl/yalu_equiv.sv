@@ -339,6 +339,13 @@ module yalu_equiv
       end
     end
 
+    // A label freed during a sweep can be taken again before the sweep
+    // reaches it. Its snapshot flag was cleared with the free, so the sweep
+    // never judges the new owner against the finished line.
+    taken_unjudged : assert property (@(posedge clk) disable iff (!rst_n)
+      !(take_entry && snapshot[index]))
+      else $error("yalu_equiv: label %0d taken while still in the snapshot", index);
+
     // Snapshot of allocated labels, cleared as the sweep passes
     always_comb begin
       if (release_entry) begin

@@ -1198,7 +1198,20 @@ module yalu_labeler
   pending_match : assert property (@(posedge clk) disable iff (!rst_n)
     pending_total == 3'($countones(s4_pending)));
 
+  // The history of the check starts five cycles after a reset, because a
+  // reset of three cycles leaves older counts in it.
+  logic [2:0] history_cycles;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      history_cycles <= '0;
+    end else if (history_cycles != 3'd5) begin
+      history_cycles <= history_cycles + 3'd1;
+    end
+  end
+
   label_latency : assert property (@(posedge clk) disable iff (!rst_n)
-    written_beats >= $past(accepted_beats, 5) || $past(accepted_beats, 5) <= excused_beats);
+    history_cycles != 3'd5
+    || written_beats >= $past(accepted_beats, 5) || $past(accepted_beats, 5) <= excused_beats);
 
 endmodule

@@ -29,6 +29,7 @@ module yalu_pix_in
   input  logic                 hold_request,
   input  logic                 line_close,
   input  logic                 sweep_busy,
+  input  logic                 min_area_received,
 
   // Counter event
   output logic                 count_marker
@@ -102,7 +103,7 @@ module yalu_pix_in
       count_marker  <= 1'b0;
       beat_accepted <= 1'b0;
     end else begin
-      if (port_beat && port_eof) begin
+      if (port_beat && port_eof && min_area_received) begin
         discarding <= 1'b0;
       end
       line_beats    <= line_beats_next;
@@ -181,7 +182,7 @@ module yalu_pix_in
   assign next_is_last_column = line_beats_next == LAST_COLUMN;
 
   always_comb begin
-    if (discarding && !(port_beat && port_eof)) begin
+    if (discarding && !(port_beat && port_eof && min_area_received)) begin
       ready_next = 1'b1;
     end else begin
       ready_next = skid_count_next == 2'd0

@@ -54,7 +54,9 @@ module yalu_seg
   logic pclk_rst_n;
   logic test_enable;
 
-  yalu_reset_sync u_clk_reset (
+  yalu_reset_sync #(
+    .SYNC_ASSERT (1'b1)
+  ) u_clk_reset (
     .clk       (clk),
     .rst_n_in  (rst_n),
     .scan_mode (scan_mode),
@@ -88,27 +90,29 @@ module yalu_seg
   logic                 hold_request;
   logic                 line_close;
   logic                 sweep_busy;
+  logic                 min_area_received;
   logic                 count_marker;
 
   yalu_pix_in u_pix_in (
-    .clk           (clk),
-    .rst_n         (clk_rst_n),
-    .pix_valid     (pix_valid),
-    .pix_ready     (pix_ready),
-    .pix_data      (pix_data),
-    .pix_eol       (pix_eol),
-    .pix_eof       (pix_eof),
-    .beat_valid    (beat_valid),
-    .beat_data     (beat_data),
-    .beat_column   (beat_column),
-    .beat_last     (beat_last),
-    .beat_eof      (beat_eof),
-    .beat_take     (beat_take),
-    .beat_accepted (beat_accepted),
-    .hold_request  (hold_request),
-    .line_close    (line_close),
-    .sweep_busy    (sweep_busy),
-    .count_marker  (count_marker)
+    .clk               (clk),
+    .rst_n             (clk_rst_n),
+    .pix_valid         (pix_valid),
+    .pix_ready         (pix_ready),
+    .pix_data          (pix_data),
+    .pix_eol           (pix_eol),
+    .pix_eof           (pix_eof),
+    .beat_valid        (beat_valid),
+    .beat_data         (beat_data),
+    .beat_column       (beat_column),
+    .beat_last         (beat_last),
+    .beat_eof          (beat_eof),
+    .beat_take         (beat_take),
+    .beat_accepted     (beat_accepted),
+    .hold_request      (hold_request),
+    .line_close        (line_close),
+    .sweep_busy        (sweep_busy),
+    .min_area_received (min_area_received),
+    .count_marker      (count_marker)
   );
 
   // ==========================================================================
@@ -634,30 +638,31 @@ module yalu_seg
   );
 
   yalu_cdc u_cdc (
-    .pclk           (pclk),
-    .presetn        (pclk_rst_n),
-    .test_enable    (test_enable),
-    .xfer_start     (xfer_start),
-    .xfer_kind      (xfer_kind),
-    .xfer_addr      (xfer_addr),
-    .xfer_data      (xfer_data),
-    .min_area_value (min_area_value),
-    .xfer_idle      (xfer_idle),
-    .xfer_done      (xfer_done),
-    .xfer_fail      (xfer_fail),
-    .link_ready     (link_ready),
-    .clk_in_reset   (clk_in_reset),
-    .xfer_rdata     (xfer_rdata),
-    .clk            (clk),
-    .rst_n          (clk_rst_n),
-    .cmd_valid      (cmd_valid),
-    .cmd_kind       (cmd_kind),
-    .cmd_addr       (cmd_addr),
-    .cmd_data       (cmd_data),
-    .cmd_done       (cmd_done),
-    .map_rdata      (map_rdata),
-    .min_area       (min_area),
-    .snapshot       (snapshot)
+    .pclk              (pclk),
+    .presetn           (pclk_rst_n),
+    .test_enable       (test_enable),
+    .xfer_start        (xfer_start),
+    .xfer_kind         (xfer_kind),
+    .xfer_addr         (xfer_addr),
+    .xfer_data         (xfer_data),
+    .min_area_value    (min_area_value),
+    .xfer_idle         (xfer_idle),
+    .xfer_done         (xfer_done),
+    .xfer_fail         (xfer_fail),
+    .link_ready        (link_ready),
+    .clk_in_reset      (clk_in_reset),
+    .xfer_rdata        (xfer_rdata),
+    .clk               (clk),
+    .rst_n             (clk_rst_n),
+    .cmd_valid         (cmd_valid),
+    .cmd_kind          (cmd_kind),
+    .cmd_addr          (cmd_addr),
+    .cmd_data          (cmd_data),
+    .cmd_done          (cmd_done),
+    .map_rdata         (map_rdata),
+    .min_area          (min_area),
+    .min_area_received (min_area_received),
+    .snapshot          (snapshot)
   );
 
 endmodule

@@ -59,11 +59,11 @@ reason = "the registers are 32-bit words, so the byte address bits are not decod
 
 # Clock-domain crossings
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from   = ["rst_n"]
-to     = ["u_clk_reset.first_stage", "u_clk_reset.second_stage"]
+to     = ["u_clk_reset.first_stage"]
 modes  = ["func"]
-reason = "core reset pin, asserted asynchronously and released through its own synchronizer"
+reason = "core reset pin, sampled by two clk flops so that the reset is asserted and released on a clk edge and the map SRAM pins never change inside their hold window"
 
 [[crossing]]
 scheme = "reset"

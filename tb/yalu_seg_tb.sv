@@ -18,6 +18,9 @@ module yalu_seg_tb;
   localparam int  REC_WORDS      = 16384;
   localparam int  CFG_WORDS      = 7;
   localparam int  COUNTERS       = 8;
+  localparam int  SHORT_BEATS    = 12;
+  localparam int  SMALL_BEATS    = 3;
+  localparam int  FULL_LINES     = 520;
 
   localparam real PCLK_PERIOD    = 20.0;
   localparam real PCLK_PHASE     = 3.3;
@@ -30,7 +33,8 @@ module yalu_seg_tb;
   localparam int  DRAIN_LIMIT    = 20000;
   localparam int  IDLE_CYCLES    = 1000;
   localparam int  ERROR_LIMIT    = 10;
-  localparam real WATCHDOG_NS    = 3.0e6;
+  localparam real WATCHDOG_NS    = 8.0e6;
+  localparam real RESET_OFFSET   = 0.3;
 
   // Register offsets
   localparam logic [11:0] REG_ID           = 12'h000;
@@ -44,6 +48,9 @@ module yalu_seg_tb;
   localparam logic [11:0] REG_STATUS       = 12'h020;
   localparam logic [11:0] REG_COUNT_SNAP   = 12'h024;
   localparam logic [11:0] REG_COUNT        = 12'h040;
+
+  // Directed thresholds: low 0x20 and high 0x80 in every column
+  localparam logic [63:0] PLAIN_WORD = 64'h8020_8020_8020_8020;
 
   // Counter indices
   localparam int COUNT_FRAMES     = 0;
@@ -178,9 +185,17 @@ module yalu_seg_tb;
   longint       expect_count [COUNTERS];
   bit           expect_known [COUNTERS];
 
+  // Records checked by rule alone, while the stream position is unknown
+  bit           loose_records    = 1'b0;
+  logic [127:0] loose_record     = '0;
+  int           loose_min_area   = 0;
+  int           loose_seen       = 0;
+
+  // Directed lines, one pixel a column
+  logic [7:0]   line_pixels [BEATS * 4];
+
   // Resets and APB
-  realtime      clk_reset_time   = 0.0;
-  longint       clk_reset_cycle  = 0;
+  realtime      clk_reset_edge   = 0.0;
   realtime      apb_done_time    = 0.0;
   int           apb_last_waits   = 0;
   bit           apb_checks_done  = 1'b0;
@@ -443,6 +458,15 @@ module yalu_seg_tb;
     int next;
     int shown;
     records_received++;
+    if (loose_records) begin
+      loose_seen++;
+      if (int'(record[19:0]) < loose_min_area) begin
+        fail($sformatf("record below MIN_AREA %0d after a clk reset: %s", loose_min_area, describe(record)));
+      end else if (record !== loose_record) begin
+        fail($sformatf("record not expected after a clk reset: %s", describe(record)));
+      end
+      return;
+    end
     while (expect_head < expect_record.size() && expect_seen[expect_head]) begin
       expect_head++;
     end
@@ -551,6 +575,12 @@ module yalu_seg_tb;
   // A beat the design takes at the next clk edge
   function automatic void accept_beat(input logic [35:0] beat);
     beats_accepted++;
+
+    // rst_n reaches the clk domain two edges late, so a beat can still be
+    // taken after it falls. The reset then drops it, and it ends no window.
+    if (!rst_n) begin
+      return;
+    end
     if (discarding) begin
       if (beat[33]) begin
         discarding = 1'b0;
@@ -569,7 +599,9 @@ module yalu_seg_tb;
     end
   endfunction
 
+  // Called as rst_n falls, after the clk edge that it follows
   function automatic void on_clk_reset();
+    clk_reset_edge = clk_edge_time + 2.0 * clk_period;
     discarding = 1'b1;
     column = 0;
     drop_expectations();
@@ -675,6 +707,82 @@ module yalu_seg_tb;
   endtask
 
   // ==========================================================================
+  // Directed lines
+  // ==========================================================================
+
+  function automatic void clear_line();
+    foreach (line_pixels[i]) line_pixels[i] = 8'h00;
+  endfunction
+
+  function automatic void fill_line(input int first, input int last, input logic [7:0] value);
+    for (int index = first; index <= last; index++) begin
+      line_pixels[index] = value;
+    end
+  endfunction
+
+  // The first beats of line_pixels as one line, paced like send. An
+  // untracked line leaves the stream view alone, for beats that the design
+  // may or may not discard.
+  task automatic send_line(input int beats, input bit frame_end, input bit tracked);
+    logic [35:0] beat;
+    bit          last;
+    if (source_paced) begin
+      while (cycle < next_line_cycle) begin
+        source_idle();
+      end
+    end
+    next_line_cycle = cycle + LINE_CYCLES;
+    for (int index = 0; index < beats; index++) begin
+      last = index == beats - 1;
+      beat = {2'b00, frame_end && last, last, line_pixels[4 * index + 3], line_pixels[4 * index + 2],
+              line_pixels[4 * index + 1], line_pixels[4 * index]};
+      present(beat);
+      if (tracked) begin
+        accept_beat(beat);
+      end else begin
+        beats_accepted++;
+      end
+      clk_tick();
+    end
+    pix_valid = 1'b0;
+  endtask
+
+  function automatic logic [127:0] make_record(input int area, input int sum, input int peak, input int seeds,
+                                               input bit overflow, input bit saturated, input int x_min,
+                                               input int x_max, input int y_min, input int y_max);
+    logic [127:0] record;
+    record = '0;
+    record[19:0]    = 20'(area);
+    record[47:20]   = 28'(sum);
+    record[55:48]   = 8'(peak);
+    record[61:56]   = 6'(seeds);
+    record[62]      = overflow;
+    record[63]      = saturated;
+    record[74:64]   = 11'(x_min);
+    record[90:80]   = 11'(x_max);
+    record[111:96]  = 16'(y_min);
+    record[127:112] = 16'(y_max);
+    return record;
+  endfunction
+
+  // Records must be queued in line-end order
+  function automatic void expect_one(input logic [127:0] record, input int group);
+    expect_record.push_back(record);
+    expect_group.push_back(group);
+    expect_seen.push_back(1'b0);
+    expect_open++;
+  endfunction
+
+  function automatic void add_frame_counts(input int lines, input int records, input int dropped,
+                                           input int markers);
+    expect_count[COUNT_FRAMES]  += 1;
+    expect_count[COUNT_LINES]   += lines;
+    expect_count[COUNT_RECORDS] += records;
+    expect_count[COUNT_DROPPED] += dropped;
+    expect_count[COUNT_MARKER]  += markers;
+  endfunction
+
+  // ==========================================================================
   // Record sink and output rules
   // ==========================================================================
 
@@ -754,16 +862,35 @@ module yalu_seg_tb;
   // Port rules at resets and edges
   // ==========================================================================
 
+  // The clk reset is modelled as two flops on rst_n: asserted at the second
+  // rising edge after rst_n falls, released at the second after it rises
   initial begin : reset_monitor
+    bit first_stage;
+    bit second_stage;
+    int released_edges;
+    first_stage    = 1'b1;
+    second_stage   = 1'b1;
+    released_edges = 3;
     forever begin
-      clk_tick();
-      if (judging && !rst_n && cycle > clk_reset_cycle + 1) begin
+      @(posedge clk);
+      second_stage = first_stage;
+      first_stage  = rst_n;
+      if (!second_stage) begin
+        released_edges = 0;
+      end else if (released_edges < 3) begin
+        released_edges++;
+      end
+      #(clk_skew);
+      if (judging && (!second_stage || released_edges == 1)) begin
         if (pix_ready !== 1'b0) begin
-          fail("pix_ready high while rst_n is asserted");
+          fail("pix_ready high while the clk domain is in reset");
         end
         if (rec_tvalid !== 1'b0) begin
-          fail("rec_tvalid high while rst_n is asserted");
+          fail("rec_tvalid high while the clk domain is in reset");
         end
+      end
+      if (judging && released_edges == 2 && pix_ready !== 1'b1) begin
+        fail("pix_ready did not rise at the third clk edge after rst_n rose");
       end
     end
   end
@@ -939,6 +1066,18 @@ module yalu_seg_tb;
     apb_expect(REG_MAP_ADDR, 32'h0, "MAP_ADDR after 512 map writes");
   endtask
 
+  task automatic write_map_word(input int word, input logic [63:0] value);
+    apb_write(REG_MAP_ADDR, word);
+    apb_write(REG_MAP_WDATA_LO, value[31:0]);
+    apb_write(REG_MAP_WDATA_HI, value[63:32]);
+    map_mem[word] = value;
+  endtask
+
+  task automatic load_uniform_map(input logic [63:0] value);
+    foreach (map_mem[word]) map_mem[word] = value;
+    load_map();
+  endtask
+
   task automatic read_map_word(input int word, input string when);
     logic [31:0] low;
     logic [31:0] high;
@@ -1106,12 +1245,19 @@ module yalu_seg_tb;
   endtask
 
   // The merged-label case fills the table exactly, so a merged label that is
-  // not freed in time shows as an overflow run
+  // not freed in time shows as an overflow run. The last two cases merge the
+  // overflow label into a component, join it, free it and take it again.
   task automatic test_overflow();
     start_run("overflow");
     run_case();
     check_counters("after overflow");
     next_case("merged_labels");
+    run_case();
+    check_counters("after merged_labels");
+    next_case("overflow_merged");
+    run_case();
+    check_counters("after overflow_merged");
+    next_case("overflow_freed");
     run_case();
     check_counters("at the end");
   endtask
@@ -1138,7 +1284,7 @@ module yalu_seg_tb;
     fork
       begin : apb_side
         apb_transfer(1'b1, REG_MIN_AREA, cfg_mem[0], 1'b0, rdata, error, aborted);
-        if (!error && apb_done_time - clk_reset_time > 3.0 * PCLK_PERIOD) begin
+        if (!error && apb_done_time - clk_reset_edge > 3.0 * PCLK_PERIOD) begin
           fail("MIN_AREA write waiting when rst_n was asserted completed without pslverr");
         end
         pclk_ticks(6);
@@ -1173,8 +1319,6 @@ module yalu_seg_tb;
         @(posedge clk);
         #(reset_skew);
         rst_n = 1'b0;
-        clk_reset_time = $realtime;
-        clk_reset_cycle = cycle;
         on_clk_reset();
         clk_ticks(RESET_CYCLES);
         wait (apb_checks_done);
@@ -1189,8 +1333,6 @@ module yalu_seg_tb;
     @(posedge clk);
     #(reset_skew);
     rst_n = 1'b0;
-    clk_reset_time = $realtime;
-    clk_reset_cycle = cycle;
     on_clk_reset();
     fork
       begin
@@ -1450,6 +1592,316 @@ module yalu_seg_tb;
   endtask
 
   // ==========================================================================
+  // Directed runs
+  // ==========================================================================
+
+  // Two-line frame with a lone 0x80 pixel in column 2 of line pixel_line
+  task automatic speck_frame(input int pixel_line, input bit seed, input string when);
+    int base;
+    base = line_ends;
+    if (seed) begin
+      expect_one(make_record(1, 8'h80, 8'h80, 1, 1'b0, 1'b0, 2, 2, pixel_line, pixel_line), base + 1);
+    end
+    for (int line = 0; line < 2; line++) begin
+      clear_line();
+      if (line == pixel_line) begin
+        line_pixels[2] = 8'h80;
+      end
+      send_line(BEATS, line == 1, 1'b1);
+    end
+    add_frame_counts(2, seed ? 1 : 0, seed ? 0 : 1, 0);
+    drain();
+    check_counters(when);
+  endtask
+
+  // Map word 0 written after the last beat of line 0 and before line 1 is
+  // offered, which waits for the write to complete
+  task automatic gap_reload(input logic [63:0] value, input bit seed, input string when);
+    int     base;
+    longint line_end;
+    base = line_ends;
+    if (seed) begin
+      expect_one(make_record(1, 8'h80, 8'h80, 1, 1'b0, 1'b0, 2, 2, 1, 1), base + 1);
+    end
+    apb_write(REG_MAP_ADDR, 32'h0);
+    apb_write(REG_MAP_WDATA_LO, value[31:0]);
+    clear_line();
+    send_line(BEATS, 1'b0, 1'b1);
+    line_end = cycle;
+    apb_write(REG_MAP_WDATA_HI, value[63:32]);
+    map_mem[0] = value;
+    $display("map word 0 written %0d clk cycles after the last beat of line 0", cycle - line_end);
+    line_pixels[2] = 8'h80;
+    send_line(BEATS, 1'b1, 1'b1);
+    add_frame_counts(2, seed ? 1 : 0, seed ? 0 : 1, 0);
+    drain();
+    check_counters(when);
+  endtask
+
+  // Column 2 of map word 0 has a seed threshold of 0xA0 or 0x60, so a 0x80
+  // pixel there is foreground under both and a seed under the second only
+  task automatic test_map_reload();
+    logic [63:0] high_seed;
+    logic [63:0] low_seed;
+    high_seed = 64'h8020_A020_8020_8020;
+    low_seed  = 64'h8020_6020_8020_8020;
+    apb_write(REG_MIN_AREA, 32'h1);
+    load_uniform_map(PLAIN_WORD);
+    write_map_word(0, high_seed);
+
+    // Reload between frames
+    speck_frame(0, 1'b0, "after a frame with the high seed threshold");
+    write_map_word(0, low_seed);
+    speck_frame(0, 1'b1, "after a reload to the low seed threshold between frames");
+    write_map_word(0, high_seed);
+    speck_frame(0, 1'b0, "after a reload to the high seed threshold between frames");
+
+    // Reload between line 0 and line 1
+    gap_reload(low_seed, 1'b1, "after a reload to the low seed threshold between lines");
+    gap_reload(high_seed, 1'b0, "after a reload to the high seed threshold between lines");
+    read_map_word(0, "after the reloads");
+  endtask
+
+  // Area, sum and seed count saturate over a whole frame of 255s
+  task automatic test_saturation();
+    int base;
+    apb_write(REG_MIN_AREA, 32'h1);
+    load_uniform_map(PLAIN_WORD);
+
+    base = line_ends;
+    expect_one(make_record(20'hF_FFFF, 28'hFFF_FFFF, 255, 63, 1'b0, 1'b1, 0, 4 * BEATS - 1, 0, FULL_LINES - 1),
+               base + FULL_LINES - 1);
+    clear_line();
+    fill_line(0, 4 * BEATS - 1, 8'hFF);
+    for (int line = 0; line < FULL_LINES; line++) begin
+      send_line(BEATS, line == FULL_LINES - 1, 1'b1);
+    end
+    add_frame_counts(FULL_LINES, 1, 0, 0);
+    drain();
+    check_counters("after the saturating frame");
+
+    // 64 seeds in one run and in two merged runs, and 63 seeds
+    base = line_ends;
+    expect_one(make_record(80, 13856, 201, 63, 1'b0, 1'b1, 100, 171, 0, 1), base + 1);
+    expect_one(make_record(73, 9712, 144, 63, 1'b0, 1'b0, 1000, 1062, 0, 1), base + 1);
+    expect_one(make_record(64, 16320, 255, 63, 1'b0, 1'b1, 1500, 1563, 0, 0), base + 1);
+    clear_line();
+    fill_line(100, 131, 8'hC8);
+    fill_line(140, 171, 8'hC9);
+    fill_line(1000, 1062, 8'h90);
+    fill_line(1500, 1563, 8'hFF);
+    send_line(BEATS, 1'b0, 1'b1);
+    clear_line();
+    fill_line(128, 143, 8'h40);
+    fill_line(1000, 1009, 8'h40);
+    send_line(BEATS, 1'b1, 1'b1);
+    add_frame_counts(2, 3, 0, 0);
+    drain();
+    check_counters("after the seed count frame");
+  endtask
+
+  // MIN_AREA of 20 after rst_n alone. The frames right after the reset may be
+  // discarded or labeled, but none may emit the area-10 component.
+  task automatic test_min_area_after_clk_reset();
+    logic [127:0] kept_record;
+    logic [31:0]  start_counts [COUNTERS];
+    logic [31:0]  end_counts [COUNTERS];
+    logic [31:0]  steps [COUNTERS];
+    bit           settled;
+    for (int word = 0; word < SHORT_BEATS; word++) begin
+      write_map_word(word, PLAIN_WORD);
+    end
+    apb_write(REG_MIN_AREA, 32'd20);
+    clear_line();
+    line_pixels[0] = 8'hC0;
+    fill_line(1, 9, 8'h40);
+    fill_line(16, 45, 8'h50);
+    line_pixels[30] = 8'hD0;
+    kept_record = make_record(30, 2528, 8'hD0, 1, 1'b0, 1'b0, 16, 45, 0, 0);
+
+    // Short one-line frames, each a marker error. The first SMALL_BEATS
+    // beats hold the area-10 component alone.
+    expect_one(kept_record, line_ends);
+    send_line(SHORT_BEATS, 1'b1, 1'b1);
+    add_frame_counts(1, 1, 1, 1);
+    drain();
+    check_counters("after a short frame with MIN_AREA 20");
+
+    // rst_n alone, then a frame end offered from the first cycle after it
+    @(posedge clk);
+    #(RESET_OFFSET);
+    rst_n = 1'b0;
+    on_clk_reset();
+    repeat (6) begin
+      @(posedge clk);
+    end
+    #(RESET_OFFSET);
+    rst_n          = 1'b1;
+    loose_records  = 1'b1;
+    loose_record   = kept_record;
+    loose_min_area = 20;
+    loose_seen     = 0;
+    settled        = 1'b0;
+    source_paced   = 1'b0;
+    fork
+      begin
+        wait_clk_side_ready();
+        pclk_ticks(40);
+        settled = 1'b1;
+      end
+      begin
+        present(36'h3_0000_0000);
+        beats_accepted++;
+        clk_tick();
+        pix_valid = 1'b0;
+        while (!settled) begin
+          send_line(SMALL_BEATS, 1'b1, 1'b0);
+          send_line(SHORT_BEATS, 1'b1, 1'b0);
+        end
+
+        // This frame starts once the clk side has MIN_AREA again, so its
+        // end closes the discard window
+        send_line(SHORT_BEATS, 1'b1, 1'b0);
+      end
+    join
+    source_paced = 1'b1;
+    clk_ticks(IDLE_CYCLES);
+    loose_records = 1'b0;
+    discarding    = 1'b0;
+    column        = 0;
+    $display("%0d record(s) of the area-30 component while the discard window could be open", loose_seen);
+
+    // Labeled, with the area-10 component dropped
+    read_counters(start_counts);
+    expect_one(kept_record, line_ends);
+    send_line(SHORT_BEATS, 1'b1, 1'b1);
+    drain();
+    read_counters(end_counts);
+    steps = '{1, 1, 1, 1, 0, 0, 0, 1};
+    foreach (end_counts[n]) begin
+      if (n != COUNT_QUEUE_HOLD && n != COUNT_INPUT_HOLD && end_counts[n] - start_counts[n] !== steps[n]) begin
+        fail($sformatf("counter %0d (%s) moved by %0d over a frame after a clk reset, expected %0d", n,
+                       counter_name(n), end_counts[n] - start_counts[n], steps[n]));
+      end
+    end
+    apb_expect(REG_MIN_AREA, 32'd20, "MIN_AREA after a clk reset alone");
+  endtask
+
+  // rst_n falls 0.3 ns after a clk edge at each clk cycle of a map write
+  // and stays low for three to five cycles. Every other map word must keep
+  // its value.
+  task automatic test_map_write_under_clk_reset();
+    logic [31:0] state;
+    logic [63:0] value;
+    logic [63:0] seen;
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [31:0] held_high;
+    logic [31:0] rdata;
+    bit          error;
+    bit          aborted;
+    realtime     access_start;
+    int          window;
+    int          word;
+    int          refused;
+    int          taken;
+
+    // Distinct words, so that a write to the wrong word shows
+    state = 32'h5EED_0001;
+    foreach (map_mem[w]) begin
+      state = next_random(state);
+      map_mem[w][31:0] = state;
+      state = next_random(state);
+      map_mem[w][63:32] = state;
+    end
+    load_map();
+
+    // Length of an undisturbed write from its access phase
+    state = next_random(state);
+    value[31:0] = state;
+    state = next_random(state);
+    value[63:32] = state;
+    apb_write(REG_MAP_ADDR, 32'd5);
+    apb_write(REG_MAP_WDATA_LO, value[31:0]);
+    fork
+      apb_write(REG_MAP_WDATA_HI, value[63:32]);
+      begin
+        wait (apb_psel && apb_penable);
+        access_start = $realtime;
+      end
+    join
+    map_mem[5] = value;
+    window = int'((apb_done_time - access_start) / clk_period) + 2;
+    $display("map write takes %0.1f ns from its access phase; reset at offsets 0 to %0d clk cycles",
+             apb_done_time - access_start, window);
+
+    refused = 0;
+    taken   = 0;
+    for (int offset = 0; offset <= window; offset++) begin
+      word = (offset * 37 + 101) % MAP_WORDS;
+      state = next_random(state);
+      value[31:0] = state;
+      state = next_random(state);
+      value[63:32] = state;
+      apb_read(REG_MAP_WDATA_HI, held_high);
+      apb_write(REG_MAP_ADDR, word);
+      apb_write(REG_MAP_WDATA_LO, value[31:0]);
+      fork
+        apb_transfer(1'b1, REG_MAP_WDATA_HI, value[63:32], 1'b0, rdata, error, aborted);
+        begin
+          wait (apb_psel && apb_penable);
+          repeat (offset) begin
+            @(posedge clk);
+          end
+          @(posedge clk);
+          #(RESET_OFFSET);
+          rst_n = 1'b0;
+          on_clk_reset();
+          repeat (3 + offset % 3) begin
+            @(posedge clk);
+          end
+          #(RESET_OFFSET);
+          rst_n = 1'b1;
+        end
+      join
+      wait_clk_side_ready();
+
+      // Pointer and held word by the outcome of the write
+      if (error) begin
+        refused++;
+        apb_expect(REG_MAP_ADDR, word, "MAP_ADDR after a map write refused in a clk reset");
+        apb_expect(REG_MAP_WDATA_HI, held_high, "MAP_WDATA_HI after a map write refused in a clk reset");
+      end else begin
+        apb_expect(REG_MAP_ADDR, (word + 1) % MAP_WORDS, "MAP_ADDR after a map write completed before a clk reset");
+        apb_expect(REG_MAP_WDATA_HI, value[63:32], "MAP_WDATA_HI after a map write completed before a clk reset");
+      end
+
+      // Every word read back
+      apb_write(REG_MAP_ADDR, 32'h0);
+      for (int w = 0; w < MAP_WORDS; w++) begin
+        apb_write(REG_MAP_READ, 32'h1);
+        apb_read(REG_MAP_RDATA_LO, low);
+        apb_read(REG_MAP_RDATA_HI, high);
+        seen = {high, low};
+        if (w == word) begin
+          if (seen === value) begin
+            taken++;
+          end else if (seen !== map_mem[w] || !error) begin
+            fail($sformatf("map word %0d after rst_n at offset %0d of its write (pslverr %0d): %016h, neither old %016h nor new %016h",
+                           w, offset, error, seen, map_mem[w], value));
+          end
+          map_mem[w] = seen;
+        end else if (seen !== map_mem[w]) begin
+          fail($sformatf("map word %0d changed by rst_n at offset %0d of a write to word %0d: %016h, expected %016h",
+                         w, offset, word, seen, map_mem[w]));
+        end
+      end
+    end
+    $display("map writes under rst_n: %0d offsets, %0d refused with pslverr, %0d took the new word",
+             window + 1, refused, taken);
+  endtask
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
 
@@ -1462,10 +1914,16 @@ module yalu_seg_tb;
     $display("run %s, clk period %0.3f ns, cases in %s", test_name, clk_period, case_dir);
     case (test_name)
       "workload":        test_workload();
-      "long_components": test_plain("long_components");
+      "long_components": begin
+        test_plain("long_components");
+        test_saturation();
+      end
       "reuse": begin
         source_gaps = 1'b1;
         test_plain("reuse");
+        next_case("label_reuse");
+        run_case();
+        check_counters("after label_reuse");
       end
       "specks":          test_plain("specks");
       "comb": begin
@@ -1473,7 +1931,11 @@ module yalu_seg_tb;
         test_plain("comb");
       end
       "backpressure":    test_backpressure();
-      "clk_reset":       test_clk_reset();
+      "clk_reset": begin
+        test_clk_reset();
+        test_min_area_after_clk_reset();
+        test_map_write_under_clk_reset();
+      end
       "back_to_back":    test_back_to_back();
       "apb_reset":       test_apb_reset();
       "overflow":        test_overflow();
@@ -1481,7 +1943,10 @@ module yalu_seg_tb;
         source_gaps = 1'b1;
         test_plain("markers");
       end
-      "apb":             test_apb();
+      "apb": begin
+        test_apb();
+        test_map_reload();
+      end
       default:           fail($sformatf("unknown run %s", test_name));
     endcase
     $display("run %s: %0d records checked, %0d frames and %0d line ends labeled, %0d beats taken, %0d input stall cycles, %0.0f ns",

@@ -110,8 +110,8 @@ module four_state_tb;
   // Unknown control outputs
   // ==========================================================================
 
-  // Checked at every falling edge of either clock once the resets have been
-  // asserted, which is mid-cycle for every register behind these outputs.
+  // Checked at every falling edge of either clock once the resets have
+  // acted, which is mid-cycle for every register behind these outputs.
   int  errors   = 0;
   int  checks   = 0;
   bit  judging  = 1'b0;
@@ -265,9 +265,12 @@ module four_state_tb;
     $timeformat(-9, 2, " ns", 12);
 
     // Both resets
+    // rst_n acts at the second rising clk edge after it falls
     #1;
     rst_n   = 1'b0;
     presetn = 1'b0;
+    repeat (2) @(posedge clk);
+    #0.1;
     judging = 1'b1;
     repeat (RESET_CYCLES) @(negedge clk);
     rst_n = 1'b1;
