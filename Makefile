@@ -69,7 +69,7 @@ endef
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
-.PHONY: all tech synth floorplan place gpl cts route finish views clean-block FORCE
+.PHONY: all tech synth floorplan place gpl cts route eco finish views clean-block FORCE
 
 all: finish views
 tech: $(TECH)/tech.tcl
@@ -78,6 +78,7 @@ floorplan: $(BLOCK)/floorplan.odb
 place: $(BLOCK)/place.odb
 cts: $(BLOCK)/cts.odb
 route: $(BLOCK)/route.odb
+eco: $(BLOCK)/eco.odb
 finish: $(BLOCK)/finish.odb
 
 # Technology
@@ -117,7 +118,8 @@ $(eval $(call layout_stage,floorplan,synth))
 $(eval $(call layout_stage,place,floorplan))
 $(eval $(call layout_stage,cts,place))
 $(eval $(call layout_stage,route,cts))
-$(eval $(call layout_stage,finish,route))
+$(eval $(call layout_stage,eco,route))
+$(eval $(call layout_stage,finish,eco))
 
 # Global placement alone, where CI stops
 $(BLOCK)/gpl.odb: $(STAMPS)/place.sha256

@@ -109,7 +109,7 @@ proc load_stage {stage {corners ""}} {
     read_db $path
     set_dont_use $::tech(dont_use)
     read_layer_rc
-    set ::clock_tree_built [expr {$stage in {cts route finish}}]
+    set ::clock_tree_built [expr {$stage in {cts route eco finish}}]
 }
 
 proc save_stage {stage} {

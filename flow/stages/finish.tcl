@@ -9,7 +9,7 @@ source flow/lib/common.tcl
 # reads them, with scan_en and scan_mode held low.
 set timing(scan_ports_free) 0
 
-load_stage route
+load_stage eco
 read_constraints
 set block  [ord::get_db_block]
 set folder [report_dir finish]
