@@ -701,3 +701,24 @@ Die area                       2,885,038 um2
 
 The outline is fixed from here on. A later synthesis with more cells raises
 the utilization instead of moving the outline.
+
+The RTL changes made after the freeze are listed below, each with its
+reason. All three are in commit 092f5a0, which also adds the assertions
+``taken_unjudged`` and ``merge_saturates`` (design review, rows 30 and 35)
+without a change of logic. Synthesis of that commit gives 44,936
+instances (44,927 cells, 9 macros), 6,923 flip-flops and 0.660 mm2 of cell
+area, so the outline holds.
+
+===========================  ==============================================
+Change                       Reason
+===========================  ==============================================
+``rst_n`` sampled by the     Design review, row 31: an asynchronous
+two flops of its             assertion could move the map SRAM's address
+synchronizer                 inside its hold window during a write
+Discard window held until    Design review, row 34: a frame ending right
+``MIN_AREA`` is received     after a ``clk`` reset was judged with the
+again                        reset value
+History of the assertion     Bench run ``clk_reset`` failed on a reset of
+``label_latency`` starts     three cycles, which the specification allows,
+five cycles after a reset    because older counts stayed in the history
+===========================  ==============================================

@@ -6,16 +6,16 @@
 source flow/lib/common.tcl
 source flow/lib/layout_checks.tcl
 
-load_stage route
-read_constraints
-set block  [ord::get_db_block]
 set folder [report_dir eco]
 
 # ----------------------------------------------------------------------------
-# Extracted parasitics
+# Extraction
 # ----------------------------------------------------------------------------
-# Scaled per corner as the finish stage and sign-off scale them
-proc read_extraction {folder} {
+# Runs in a session of its own, because the resizer refuses parasitics that
+# an extraction in its own session left behind (EST-0104). Each corner is
+# scaled as the finish stage and sign-off scale it.
+if {[env_or ECO_PART ""] eq "extract"} {
+    load_stage route
     set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
     define_process_corner -ext_model_index 0 nominal
     extract_parasitics -ext_model_file $rules
@@ -24,39 +24,49 @@ proc read_extraction {folder} {
         set step [expr {$factor / $scale}]
         adjust_rc -res_factor 1.0 -cc_factor $step -gndc_factor $step
         set scale $factor
-        if {$corner in $::timing(corners)} {
-            write_spef $folder/$corner.spef
-        }
+        write_spef $folder/$corner.spef
     }
-    foreach corner $::timing(corners) {
-        read_spef -corner $corner $folder/$corner.spef
-    }
+    exit
 }
 
-read_extraction $folder
+set ::env(ECO_PART) extract
+if {[catch {exec openroad -no_init -no_splash -threads [env_or THREADS 4] -exit [info script] \
+                >& $folder/extract.log} message]} {
+    error "eco: extraction failed, see $folder/extract.log: $message"
+}
+unset ::env(ECO_PART)
+
+load_stage route
+read_constraints
+set block [ord::get_db_block]
+
+# Fill goes first, because removing it later leaves the parasitics stale
+remove_fillers
+set_routing_adjustments
+global_route -congestion_iterations 50
+global_route -start_incremental
+estimate_parasitics -placement
+foreach corner $timing(corners) {
+    read_spef -corner $corner $folder/$corner.spef
+}
 report_stage_timing eco
 file rename -force $folder/summary.rpt $folder/summary_before.rpt
 
-# Repair aims 50 ps past the stage margin for setup and 20 ps past zero for
-# hold, for what legalizing and routing the new cells take back.
+# Repair aims 50 ps past the stage margin, for what legalizing and routing
+# the new cells take back.
 set setup_target [expr {$route(margin) + 0.05}]
-set hold_target  0.02
 set setup_worst  [setup_slack]
 set hold_worst   [tcl::mathfunc::min {*}[lmap corner $timing(corners) {
     sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min] }]]
 puts [format "eco: setup %.3f ns, hold %.3f ns on extraction" $setup_worst $hold_worst]
 
-if {$setup_worst >= $setup_target && $hold_worst >= 0.0} {
-    puts "eco: nothing to repair"
-    save_stage eco
-    exit
-}
-
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-# Cells present before the repair keep their places. New and resized cells
-# are legalized around them, and only their nets are routed again.
+# The resizer takes a changed net's wires from the global routes, and stops
+# with RSZ-0074 on a net whose route misses some of its pins. Such a net is
+# held as it is and the repair goes on. Buffer removal is left out, because
+# it crashed on this database.
 proc cell_states {block} {
     set states {}
     foreach inst [$block getInsts] {
@@ -65,13 +75,27 @@ proc cell_states {block} {
     return $states
 }
 
-remove_fillers
+proc repair_holding_nets {command} {
+    for {set attempt 0} {$attempt < 50} {incr attempt} {
+        set output ""
+        if {![catch {tee -variable output -quiet $command} message]} return
+        if {![regexp {RSZ-0074[^\n]*net '([^']+)'} $output -> net]} { error $message }
+        puts [format "eco: net %s held after RSZ-0074, setup %.3f ns" $net [setup_slack]]
+        set_dont_touch [get_nets $net]
+    }
+    error "eco: more than 50 nets held"
+}
+
 set before [cell_states $block]
-global_route -start_incremental
+if {$setup_worst < $setup_target} {
+    repair_holding_nets [list repair_timing -setup -setup_margin $setup_target -skip_buffer_removal]
+}
+if {$hold_worst < 0.0} {
+    repair_holding_nets [list repair_timing -hold -hold_margin 0.02 -setup_margin $route(margin)]
+}
+puts [format "eco: setup %.3f ns after the repair, before routing" [setup_slack]]
 
-repair_timing -setup -setup_margin $setup_target
-repair_timing -hold -hold_margin $hold_target -setup_margin $route(margin)
-
+# Cells present before the repair keep their places
 foreach inst [$block getInsts] {
     if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
@@ -120,19 +144,20 @@ foreach line [split [read $handle] "\n"] {
 }
 close $handle
 set antenna_nets [check_antennas -report_file $folder/antenna.rpt]
-if {$markers || $antenna_nets} {
+
+set open_nets {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} { lappend open_nets [$net getName] }
+}
+if {$markers || $antenna_nets || [llength $open_nets]} {
     write_db [stage_odb eco.failed]
-    error "eco: $markers violations and $antenna_nets antenna nets after routing"
+    error "eco: $markers violations, $antenna_nets antenna nets and [llength $open_nets] unrouted nets after routing"
 }
 
 filler_placement $tech(fill_cells)
 check_placement -verbose -report_file_name $folder/check_placement.rpt
 global_connect
 check_layout eco
-
-# ----------------------------------------------------------------------------
-# Timing after the repair
-# ----------------------------------------------------------------------------
-read_extraction $folder
-report_stage_timing eco
 save_stage eco

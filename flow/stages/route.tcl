@@ -50,8 +50,11 @@ estimate_parasitics -global_routing
 repair_design
 reroute_moved_cells
 
+# Setup is only resized here. Rebuffering on global routes ran for over an
+# hour without a step on one netlist, and the ECO stage repairs setup on
+# extraction, which reads up to 0.75 ns worse than these estimates.
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $route(margin)
+repair_timing -setup -setup_margin $route(margin) -skip_buffering -skip_gate_cloning
 repair_timing -hold -hold_margin 0.05 -setup_margin $route(margin)
 reroute_moved_cells
 
