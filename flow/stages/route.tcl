@@ -35,11 +35,9 @@ check_antennas -report_file $folder/antenna_grt.rpt
 # ----------------------------------------------------------------------------
 # Repair on global routes
 # ----------------------------------------------------------------------------
-# Routed wires run longer than the placement estimate, so slew, setup and
-# hold are repaired once more on the global routes. Hold keeps 0.05 ns in
-# hand, half the clock tree stage's, because global routes read hold close
-# to extraction. Each pass moves cells, and only the nets they touch are
-# routed again.
+# Routed wires run longer than the placement estimate, so slew and setup
+# are repaired once more on the global routes. Each pass moves cells, and
+# only the nets they touch are routed again.
 proc reroute_moved_cells {} {
     global_route -start_incremental
     detailed_placement
@@ -50,12 +48,12 @@ estimate_parasitics -global_routing
 repair_design
 reroute_moved_cells
 
-# Setup is only resized here. Rebuffering on global routes ran for over an
-# hour without a step on one netlist, and the ECO stage repairs setup on
-# extraction, which reads up to 0.75 ns worse than these estimates.
+# Setup is only resized here, and hold is left to the ECO stage, which
+# repairs both on extraction. On one netlist rebuffering on global routes ran
+# for over an hour without a step, and hold repair for half an hour on 155
+# endpoints that the clock tree stage had met.
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $route(margin) -skip_buffering -skip_gate_cloning
-repair_timing -hold -hold_margin 0.05 -setup_margin $route(margin)
 reroute_moved_cells
 
 # ----------------------------------------------------------------------------
