@@ -21,6 +21,11 @@ THREADS     ?= 4
 LAYER_RC    ?= $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 EXPLORATORY ?=
 
+# ECO=1 puts the ECO stage (timing repair on extraction) between routing and
+# finish. It is off until it has given a routed database without violations.
+ECO         ?= 0
+FINISH_FROM := $(if $(filter 1,$(ECO)),eco,route)
+
 TECH        := $(BUILD)/tech
 BLOCK       := $(BUILD)/$(DESIGN)
 STAMPS      := $(BLOCK)/stamps
@@ -30,6 +35,7 @@ NETLIST     := $(BLOCK)/synth/$(DESIGN).v
 export FLOW_BUILD  := $(BUILD)
 export LAYER_RC
 export EXPLORATORY
+export FINISH_FROM
 
 OPENROAD    := openroad -no_init -no_splash -threads $(THREADS) -exit
 YOSYS       := yosys -c
@@ -119,7 +125,7 @@ $(eval $(call layout_stage,place,floorplan))
 $(eval $(call layout_stage,cts,place))
 $(eval $(call layout_stage,route,cts))
 $(eval $(call layout_stage,eco,route))
-$(eval $(call layout_stage,finish,eco))
+$(eval $(call layout_stage,finish,$(FINISH_FROM)))
 
 # Global placement alone, where CI stops
 $(BLOCK)/gpl.odb: $(STAMPS)/place.sha256

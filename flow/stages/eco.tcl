@@ -106,13 +106,49 @@ foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
 }
 
-set changed 0
-set touched {}
+# The new cells sit where fill was, under wires of other nets that can block
+# their pins. The nets of every cell within a few microns of a changed cell
+# are routed again too, or the router was left with eight violations that
+# forty iterations did not clear.
+set changed {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set state [list [[$inst getMaster] getName] {*}[$inst getLocation]]
     if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
-    incr changed
+    lappend changed $inst
+}
+
+set reach [$block micronsToDbu 5.0]
+set bucket [$block micronsToDbu 20.0]
+set areas {}
+foreach inst $changed {
+    set box [$inst getBBox]
+    set area [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+                   [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+    for {set x [expr {[lindex $area 0] / $bucket}]} {$x <= [lindex $area 2] / $bucket} {incr x} {
+        for {set y [expr {[lindex $area 1] / $bucket}]} {$y <= [lindex $area 3] / $bucket} {incr y} {
+            dict lappend areas "$x,$y" $area
+        }
+    }
+}
+
+set neighbours {}
+foreach inst [$block getInsts] {
+    if {![string match CORE* [[$inst getMaster] getType]]} continue
+    set box [$inst getBBox]
+    set key "[expr {[$box xMin] / $bucket}],[expr {[$box yMin] / $bucket}]"
+    if {![dict exists $areas $key]} continue
+    foreach area [dict get $areas $key] {
+        lassign $area x0 y0 x1 y1
+        if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+            lappend neighbours $inst
+            break
+        }
+    }
+}
+
+set touched {}
+foreach inst [concat $changed $neighbours] {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
@@ -122,7 +158,8 @@ foreach net [dict values $touched] {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-puts "eco: $changed cells added, resized or moved, [dict size $touched] nets routed again"
+puts "eco: [llength $changed] cells added, resized or moved, [llength $neighbours] beside them,\
+    [dict size $touched] nets routed again"
 global_route -end_incremental
 
 # ----------------------------------------------------------------------------

@@ -9,7 +9,8 @@ source flow/lib/common.tcl
 # reads them, with scan_en and scan_mode held low.
 set timing(scan_ports_free) 0
 
-load_stage eco
+# The routed database, or the ECO stage's when make runs with ECO=1
+load_stage [env_or FINISH_FROM route]
 read_constraints
 set block  [ord::get_db_block]
 set folder [report_dir finish]
