@@ -26,6 +26,8 @@ r04    Clock tree, frozen RTL       clock tree  +0.328    0.000    +0.097    n/a
 r04    Global route, frozen RTL     global rt.  +0.004    0.000    +0.051    0           n/a    n/a
 r05    Detailed route, frozen RTL   (lost)      n/a       n/a      n/a       0           0      n/a
 r06    Sign-off, clock-tree stage   clock tree  n/a       n/a      n/a       n/a         n/a    882,466
+r07    Routed block, ECO bring-up   det. route  -0.879    -88.638  +0.034    0           0      n/a
+r08    Sign-off, RTL 092f5a0        det. route  -1.375    -384.198 -0.205    0           0      918,553
 =====  ===========================  ==========  ========  =======  ========  ==========  =====  ===============
 
 2. Records
@@ -38,3 +40,5 @@ The records below give the cause and the fix of each decision.
 * r04_clock_tree_and_route.rst: clock tree and global routing of the frozen RTL
 * r05_route_script_error.rst: routing run lost to a script error
 * r06_signoff_clock_tree.rst: sign-off run on the clock-tree database
+* r07_routed_block_and_eco.rst: first routed block, layer RC and the ECO stage
+* r08_signoff_routed.rst: sign-off run on the routed block of the current RTL

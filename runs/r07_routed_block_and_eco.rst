@@ -70,3 +70,18 @@ With these the repair reached +0.045 ns on extraction before routing, with
 routes later ran for over an hour without a step on the netlist of
 092f5a0, so the global-route stage now only resizes, and the ECO stage
 repairs setup on extraction.
+
+The ECO's detailed routing did not end clean. The table below gives the
+router's violation count in each trial.
+
+==============================================  ==========  ================
+Nets routed again                               Iterations  Violations left
+==============================================  ==========  ================
+261, the nets of the changed cells              about 40    8
+2,971, also those of 1,397 cells within 5 um    about 12    9
+==============================================  ==========  ================
+
+Both trials were stopped. The new cells sit where fill was, and the
+remaining markers were not read, because the router writes its report only
+at the end. The ECO stage is therefore off by default (make ECO=1 turns it
+on), and setup after routing stands in the pending list.

@@ -10,73 +10,78 @@ APB slave on its own clock loads the threshold map and reads the counters. The
 block is one flat level, `yalu_seg`, in IHP SG13G2 with nine kit SRAMs, at
 115 MHz.
 
-![Placement of yalu_seg](runs/place.png)
+![Placement of yalu_seg, run r08](runs/place.png)
 
-**Status: not signed off.** The RTL is frozen and verified at full size, and
-the block is placed and clock-tree built with every stage margin met so far.
-The first routing run of the frozen RTL routed the block with no violation
-and then lost its database to a script error (run r05), so no routed
-database, GDS or extracted timing exists yet, and every sign-off check that
-needs them stands in `signoff/pending`. The figures below come from commit
-commit 10b1bd4 (RTL frozen at 366788a) and the runs named in each row (records in `runs/`).
+**Status: not signed off.** RTL freeze is declared at commit 366788a, and
+the RTL changes made since (commit 092f5a0, each with its reason) are listed
+in the Yalu-SEG specification, section 15. The block of the current RTL is
+routed without violation and its whole sign-off run is made (run r08):
+every check passes except setup and hold slack, slew and capacitance on the
+drivers of long wires, and clock slew at two register pins, each listed in
+`signoff/pending` with its figure and cause. The ECO stage that repairs
+timing on extraction is not yet clean (run r07), so it is off by default
+(`make ECO=1` turns it on).
 
-RTL freeze is declared at commit 366788a. The outline is fixed from the
-frozen RTL's synthesis: core 2,117.76 x 1,326.78 um, die 2,137.92 x
-1,349.46 um, die area 2,885,038 um2 (Yalu-SEG specification, section 15).
+The outline is fixed from the frozen RTL's synthesis: core 2,117.76 x
+1,326.78 um, die 2,137.92 x 1,349.46 um, die area 2,885,038 um2
+(Yalu-SEG specification, section 15).
 
 ## Targets and results
 
 The specification's targets are compared below with the measured figures.
 Slacks are at the slow corner (1.08 V, 125 C) with 5% OCV and 0.26 ns setup
-uncertainty unless a row says otherwise.
+uncertainty unless a row says otherwise. Runs r07 and r08 read the
+platform's correlated layer RC (the kit LEF's table read 55 to 61% below
+extraction). Run r08 is commit 7f34c58 (RTL of 092f5a0).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 115 MHz (8.70 ns) | met through the clock tree; routed timing not yet measured | r04 |
-| Setup after placement | at least +0.45 ns | +0.473 ns | `make place`, r04's starting database |
-| Setup after clock tree | at least +0.25 ns | +0.328 ns | r04 |
-| Setup after routing, extracted | at least 0 ns | not measured (routed database lost) | r05 |
-| Setup at global route (estimate) | none | +0.004 ns | r04 |
-| Hold, slow and fast | at least 0 ns | +0.183 and +0.097 ns after the clock tree | r04 |
-| Pixel and ready registers | within 0.15 ns of the mean arrival | -0.079 to +0.049 ns | r04 |
-| SRAM clock branch | about 0.5 ns early | 0.474 ns early | r04 |
-| Starting utilization | 52% | 51.9% | floorplan of the frozen RTL |
+| Setup after placement | at least +0.45 ns | +0.517 ns | r08 |
+| Setup after clock tree | at least +0.25 ns | +0.305 ns | r08 |
+| Setup after routing, extracted | at least 0 ns | -1.375 ns (missed, pending) | r08, signoff slack |
+| Hold after routing, every corner | at least 0 ns | -0.205 ns at the fast corner (missed, pending) | r08, signoff slack |
+| Hold after clock tree, slow and fast | at least 0 ns | +0.144 and +0.096 ns | r08 |
+| Pixel and ready registers | within 0.15 ns of the mean arrival | within 0.088 ns on the routed block | r08, make clock-report |
+| SRAM clock branch | about 0.5 ns early | 0.611 ns early on the routed block | r08, make clock-report |
+| Clock skew, clk | none | 0.479 ns over 6,640 registers | r08, make clock-report |
+| Utilization | 52% at the start | 51.9% at the floorplan, 61.0% routed | floorplan, r08 |
 | Outline | 1.6:1 rectangle | 2,117.76 x 1,326.78 um core (1.596:1) | floorplan of the frozen RTL |
-| Instances | about 30,000 (estimate) | 45,043 at LABELS=128 (6,922 flops, about 4,600 ties) | r01, r02, frozen synthesis |
-| Throughput | at most 576 cycles a line | 576 (bench_line_cycles) | signoff bench, workload run |
-| Bench | all runs pass | 12 of 12 runs pass | signoff bench |
-| Coverage | 90% lines and branches | 99.2% lines, 98.2% branches | signoff coverage |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | signoff mutants |
-| Equivalence, RTL match, structure, gate-level runs | pass | pass on the clock-tree netlist | signoff equiv, rtl, structure, gatesim |
-| Clock-domain crossings | every crossing listed | pass on the placed netlist | signoff crossings |
-| Scan shift, every chain | pattern through all 8 chains | pass: chains of 949, 950, 948 (5) and 283 flops, 16,222 bits, on the clock-tree netlist | make scan-sim |
-| Control outputs after reset | never unknown (four-state) | pass: 22,169 checks, none unknown | make four-state |
-| Static IR drop | 3% per rail | not measured on a routed block | pending |
-| Layer RC correlation | 5% per layer, 0.25 ns on 500 endpoints | not measured | pending |
-| DRC and LVS | no violation | not run | pending |
+| Instances | about 30,000 (estimate) | 44,936 at LABELS=128 (6,923 flops) | synthesis of 092f5a0 |
+| Throughput | at most 576 cycles a line | 576 (bench_line_cycles) | r08, signoff bench |
+| Bench, gate-level runs | all runs pass | 12 of 12 runs, on RTL and both netlists | r08, signoff bench and gatesim |
+| Coverage | 90% lines and branches | pass | r08, signoff coverage |
+| Mutants | 26 of 30, 14 of 20 | pass, two survivors (review rows 27 and 28) | r08, signoff mutants |
+| Equivalence, RTL match, crossings | pass | pass | r08, signoff |
+| Static IR drop | 3% per rail | pass | r08, signoff ir |
+| LVS | no error | pass | r08, signoff lvs |
+| DRC | no violation | see runs/excerpts/r08_signoff_routed.txt | r08, signoff drc |
+| Scan shift, every chain | pattern through all 8 chains | pass on the routed netlist, 6,923 flops | r08, make scan-sim |
+| Control outputs after reset | never unknown (four-state) | pass: 22,168 checks, none unknown | make four-state |
+| Reset paths to the map SRAM | timed at every corner | 76 pins, setup +3.342 ns, hold +0.827 ns | r08, make reset-paths |
+| Layer RC correlation | 5% per layer, 0.25 ns on 500 endpoints | missed: Metal5 -57.6%, Metal2 +88.9%, 1.09 ns mean | r08, make rc-correlation |
 
 ## Open items
 
 What is open is listed in `signoff/pending`, one row for each item with its
 reason. In short:
 
-- No routed database yet, so routing, antennas, parasitics, slack after
-  routing, clocks, electrical checks, power, IR drop, DRC and LVS have not
-  been judged. A second routing run was started from the same clock-tree
-  database.
-- The layer RC correlation and the extracted RC table need the routed block.
-  The flow still uses the kit's starting layer RC, which read 55 to 61% below
-  extraction on Metal3 to Metal5 on a trial route, so the slacks before
-  routing are optimistic and the margins met there must be confirmed on the
-  routed block.
-- The instance count is 45,043 against the specification's estimate of
+- Setup after routing misses by 1.375 ns on extraction, and hold by
+  0.205 ns at the fast corner. Extraction reads about 1.1 ns worse than the
+  global-route estimate (r08). The ECO stage repaired the earlier block
+  from -0.879 to +0.045 ns on extraction, but its detailed routing has not
+  yet ended without violations (r07).
+- The layer RC correlation misses. The block's own extracted table is
+  written by the correlation script, and the flow reads it only after a
+  new run of every stage.
+- The instance count is 44,936 against the specification's estimate of
   30,000 at the smallest allowed label capacity, because the equivalence
   table costs about 118 cells per label against the plan's 80.
 - The seven-cycle label-write limit is not held in four cases that the
   review table lists (full attribute queue, wait for a free label, line close
   waiting for the sweep, the beat after a short line).
-- Two mutants survive that cannot change a port (review table, rows 27 and
-  28).
+- Once the label table is full, the timing of the input and the output
+  decides which runs take the overflow label (Yalu-SEG specification,
+  section 3).
 
 The block is one flat level, so no flat timing across levels is needed.
 
@@ -89,7 +94,7 @@ The block is one flat level, so no flat timing across levels is needed.
 | `model/` | reference model and the generator of the test cases |
 | `tests/cases/` | test cases written by the model (generated, do not edit) |
 | `tests/` | own checks: CI steps, floorplan check, scan shift and four-state simulations, failure tests of the own checks |
-| `flow/reports/` | clock report and layer RC correlation |
+| `flow/reports/` | clock report, reset paths to the map SRAM and layer RC correlation |
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | the Tcl flow: technology set-up, synthesis, floorplan, grid, placement, clock tree, routing, finish |
 | `signoff/` | sign-off configuration, locked limits and pending items |
@@ -125,6 +130,7 @@ Other targets:
 | `make synth` | netlist in `build/yalu_seg/synth/yalu_seg.v` |
 | `make place` | placed database `build/yalu_seg/place.odb`, picture in `build/yalu_seg/reports/place/` |
 | `make cts`, `make route`, `make finish` | clock tree, routing, final database, DEF, netlist, GDS and views |
+| `make ECO=1 finish` | the same with the ECO stage between routing and finish |
 | `make signoff` | the whole flow from a clean checkout and a full `signoff run` |
 | `make cases` | regenerates `tests/cases/` from the model |
 
