@@ -57,15 +57,19 @@ equiv, rtl, structure, crossings, gatesim              pass
 placement, macros, grid, routing, antenna              pass
 parasitics, corners, sdc, constrained, exceptions      pass
 power, ir                                              pass
-lvs                                                    pass (the SRAMs as the kit's black boxes)
+lvs, drc                                               pass (the SRAMs as the kit's black boxes;
+                                                       density not checked by the command)
 slack                                                  miss: setup -1.375 ns (1,558 endpoints),
                                                        hold -0.205 ns at the fast corner
 electrical                                             miss: 12 pins over slew, 7 over capacitance
 clocks                                                 miss: 2 of 6,923 clock pins over 150 ps slew
 =====================================================  ==========================================
 
-The DRC result and the final verdict are kept in
-excerpts/r08_signoff_routed.txt.
+The run took 63 minutes, most of it in DRC. It recorded 14 figures in
+signoff.csv, among them 34.4 mW of workload power and 3.669 m of wire. The
+run's lines, and those of a second run of the open checks with the narrowed
+pending list (slack, electrical and clocks open, the rest of it passing),
+are kept in excerpts/r08_signoff_routed.txt.
 
 Own checks
 ==========

@@ -54,7 +54,8 @@ extraction). Run r08 is commit 7f34c58 (RTL of 092f5a0).
 | Equivalence, RTL match, crossings | pass | pass | r08, signoff |
 | Static IR drop | 3% per rail | pass | r08, signoff ir |
 | LVS | no error | pass | r08, signoff lvs |
-| DRC | no violation | see runs/excerpts/r08_signoff_routed.txt | r08, signoff drc |
+| DRC | no violation | pass (density not checked by the command) | r08, signoff drc |
+| Power, workload | none | 34.4 mW | r08, signoff power |
 | Scan shift, every chain | pattern through all 8 chains | pass on the routed netlist, 6,923 flops | r08, make scan-sim |
 | Control outputs after reset | never unknown (four-state) | pass: 22,168 checks, none unknown | make four-state |
 | Reset paths to the map SRAM | timed at every corner | 76 pins, setup +3.342 ns, hold +0.827 ns | r08, make reset-paths |
