@@ -49,8 +49,8 @@ extraction). Run r08 is commit 7f34c58 (RTL of 092f5a0).
 | Instances | about 30,000 (estimate) | 44,936 at LABELS=128 (6,923 flops) | synthesis of 092f5a0 |
 | Throughput | at most 576 cycles a line | 576 (bench_line_cycles) | r08, signoff bench |
 | Bench, gate-level runs | all runs pass | 12 of 12 runs, on RTL and both netlists | r08, signoff bench and gatesim |
-| Coverage | 90% lines and branches | pass | r08, signoff coverage |
-| Mutants | 26 of 30, 14 of 20 | pass, two survivors (review rows 27 and 28) | r08, signoff mutants |
+| Coverage | 90% lines and branches | 99.2% lines, 98.4% branches | r08, signoff coverage |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (survivors in review rows 27 and 28) | r08, signoff mutants |
 | Equivalence, RTL match, crossings | pass | pass | r08, signoff |
 | Static IR drop | 3% per rail | pass | r08, signoff ir |
 | LVS | no error | pass | r08, signoff lvs |
