@@ -74,6 +74,13 @@ reason. In short:
 - The layer RC correlation misses. The block's own extracted table is
   written by the correlation script, and the flow reads it only after a
   new run of every stage.
+- The finish stage stops on its missed margin, so the hand-off Liberty
+  views of r08 were not written, and `make signoff` stops at finish until
+  setup closes. `make EXPLORATORY=finish signoff` reports the missed margin
+  and goes on.
+- The locked limits set cells = 60000, which the sign-off command reads as
+  the planned size, while the specification estimates 30,000 instances
+  (pending row lock_cells).
 - The instance count is 44,936 against the specification's estimate of
   30,000 at the smallest allowed label capacity, because the equivalence
   table costs about 118 cells per label against the plan's 80.
