@@ -20,10 +20,9 @@ THREADS     ?= 4
 LAYER_RC    ?= flow/yalu_seg/layer_rc.tcl
 EXPLORATORY ?=
 
-# The ECO stage repairs timing on extraction between routing and finish
-# (ECO=1). It is off until its routing ends without violations, so that
-# make signoff always reaches a final database.
-ECO         ?= 0
+# The ECO stage repairs timing and electrical limits on extraction between
+# routing and finish. ECO=0 finishes the routed database as it is.
+ECO         ?= 1
 FINISH_FROM := $(if $(filter 1,$(ECO)),eco,route)
 
 TECH        := $(BUILD)/tech

@@ -780,7 +780,9 @@ Run                  Contents
 ``reuse``            Many small components over many lines, label reuse,
                      source gaps, member labels taken again ahead of the
                      sweep (case ``label_reuse``)
-``specks``           Two isolated specks in one beat at every offset
+``specks``           Two isolated specks in one beat at every offset,
+                     labels that differ in one bit closed at different
+                     line ends (case ``neighbour_labels``)
 ``comb``             Combs of one-pixel and two-line teeth over solid
                      lines, latency assertion, full attribute queue,
                      sweep reads behind a busy sweep

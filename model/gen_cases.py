@@ -553,8 +553,29 @@ def overflow_freed():
     return case
 
 
+def neighbour_labels():
+    case = Case("neighbour_labels", plain_map(), 1, 1313)
+    pairs = LABELS // 2 - 1
+
+    # Two specks in a beat take the lowest and the highest free label, so
+    # beat k of line 0 gives labels k + 1 and LABELS - 1 - k. In frame b the
+    # labels with bit b set live one line longer, and the two labels of every
+    # pair that differs in bit b alone close at different line ends.
+    for bit in range((LABELS - 1).bit_length()):
+        image = case.blank(4)
+        for beat in range(pairs):
+            for offset, label in ((0, beat + 1), (2, LABELS - 1 - beat)):
+                x = 4 * beat + offset
+                case.paint(image, 0, x, True)
+                if label >> bit & 1:
+                    case.paint(image, 1, x, False)
+        case.frame(image)
+    return case
+
+
 CASES = [workload, long_components, reuse, specks, comb, overflow, merged_labels, markers, apb,
-         label_reuse, overflow_merged, overflow_freed]
+         label_reuse, overflow_merged, overflow_freed,
+         neighbour_labels]
 
 
 # ----------------------------------------------------------------------------

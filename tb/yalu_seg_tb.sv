@@ -2220,7 +2220,12 @@ module yalu_seg_tb;
         run_case();
         check_counters("after label_reuse");
       end
-      "specks":          test_plain("specks");
+      "specks": begin
+        test_plain("specks");
+        next_case("neighbour_labels");
+        run_case();
+        check_counters("after neighbour_labels");
+      end
       "comb": begin
         ready_mode = READY_ALWAYS;
         test_plain("comb");

@@ -85,24 +85,45 @@ proc repair_holding_nets {command} {
 }
 
 set before [cell_states $block]
+repair_holding_nets [list repair_design]
 if {$setup_worst < $setup_target} {
     repair_holding_nets [list repair_timing -setup -setup_margin $setup_target -skip_buffer_removal]
 }
 if {$hold_worst < 0.0} {
-    repair_holding_nets [list repair_timing -hold -hold_margin 0.02 -setup_margin $route(margin)]
+    repair_holding_nets [list repair_timing -hold -hold_margin 0.03 -setup_margin $route(margin)]
 }
 puts [format "eco: setup %.3f ns after the repair, before routing" [setup_slack]]
 
-# Cells present before the repair keep their places
-foreach inst [$block getInsts] {
-    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
+# Unchanged cells keep their places. New and resized cells are legalized
+# with a site free on either side, because two cells that the legalizer set
+# side by side left Metal1 pin shapes closer than the spacing rule, which no
+# routing iteration could clear (two markers between _05516_ and
+# u_equiv.allocated_next[54] in every attempt of run r11).
+proc legalize_changed {block before padding} {
+    set moving {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        set name [$inst getName]
+        if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+        } else {
+            lappend moving $name
+        }
     }
+    if {[llength $moving]} {
+        set_placement_padding -instances [get_cells $moving] -left $padding -right $padding
+    }
+    detailed_placement
+    if {[llength $moving]} {
+        set_placement_padding -instances [get_cells $moving] -left 0 -right 0
+    }
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+    }
+    return $moving
 }
-detailed_placement
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
-}
+
+legalize_changed $block $before 1
 
 # The new cells sit where fill was, under wires of other nets that can block
 # their pins. The nets of every cell within a few microns of a changed cell
@@ -214,6 +235,20 @@ proc marker_nets {block report} {
     return [dict values $nets]
 }
 
+proc marker_instances {block report} {
+    set names {}
+    set handle [open $report]
+    set lines [split [read $handle] "\n"]
+    close $handle
+    foreach line $lines {
+        if {[regexp {bbox = \( *([-0-9.]+), *([-0-9.]+) *\) - \( *([-0-9.]+), *([-0-9.]+) *\)} $line -> x0 y0 x1 y1]} {
+            set box [lmap value [list $x0 $y0 $x1 $y1] { $block micronsToDbu $value }]
+            foreach inst [marker_cells $block $box] { dict set names [$inst getName] 1 }
+        }
+    }
+    return [dict keys $names]
+}
+
 proc marker_cells {block box} {
     lassign $box x0 y0 x1 y1
     set reach [$block micronsToDbu 2.0]
@@ -247,7 +282,21 @@ for {set attempt 1} {$attempt <= 3} {incr attempt} {
     puts "eco: routing attempt $attempt left $markers markers"
     if {$markers == 0} break
     file copy -force $folder/drc.rpt $folder/drc_attempt$attempt.rpt
+
+    # Cells under a marker move off their neighbours by a site more
+    set marked [marker_instances $block $folder/drc.rpt]
+    set states [cell_states $block]
+    foreach name $marked { dict unset states $name }
+    set moved [legalize_changed $block $states [expr {$attempt + 1}]]
+    puts "eco: [llength $moved] cells under markers placed again: [join [lrange $moved 0 9] { }]"
+
     set nets [marker_nets $block $folder/drc.rpt]
+    foreach name $moved {
+        foreach iterm [[$block findInst $name] getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} { lappend nets $net }
+        }
+    }
     foreach net $nets {
         set wire [$net getWire]
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }

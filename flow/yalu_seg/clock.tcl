@@ -54,6 +54,39 @@ $sram_root setPlacementStatus PLACED
 create_clock -name sram_branch -period [get_property [get_clocks clk] period] [get_pins clock_sram_root/X]
 
 # ----------------------------------------------------------------------------
+# Record branch
+# ----------------------------------------------------------------------------
+# The record port registers stand at the far corner from the clk pin, below
+# the macro rows. On the register tree they hung 1.7 mm from their branch
+# point and arrived 0.53 ns after the register mean (r11), against sign-off's
+# 0.5 ns for port registers. The free ones move to a branch of their own from
+# the clk pin, built as a clock of its own and later delayed to the mean.
+set record_registers {}
+foreach pin [concat [get_fanout -from [get_ports rec_tready] -endpoints_only -flat] \
+                    [get_fanin -to [get_ports {rec_tvalid rec_tdata[*] rec_tlast}] -startpoints_only -flat]] {
+    if {[get_property $pin is_port]} continue
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] ne $clock_net} continue
+    dict set record_registers [$inst getName] $clock_pin
+}
+if {![dict size $record_registers]} { error "clock: no record port register on the clk net" }
+
+set record_root [odb::dbInst_create $block [$db findMaster $tech(cts_root_buffer)] clock_record_root]
+set record_net  [odb::dbNet_create $block clock_record]
+$record_net setSigType CLOCK
+[$record_root findITerm X] connect $record_net
+foreach iterm [dict values $record_registers] {
+    $iterm disconnect
+    $iterm connect $record_net
+}
+$record_root setLocation [expr {$branch_x + [$block micronsToDbu 20.0]}] $branch_y
+$record_root setPlacementStatus PLACED
+
+create_clock -name record_branch -period [get_property [get_clocks clk] period] [get_pins clock_record_root/X]
+puts "clock: [dict size $record_registers] record port registers on a branch of their own"
+
+# ----------------------------------------------------------------------------
 # Clock gate copies
 # ----------------------------------------------------------------------------
 # A gate whose registers spread over much of the core gets a subtree several
@@ -138,6 +171,8 @@ clock_tree_synthesis \
 
 delete_clock [get_clocks sram_branch]
 [$sram_root findITerm A] connect $clock_net
+delete_clock [get_clocks record_branch]
+[$record_root findITerm A] connect $clock_net
 
 # ----------------------------------------------------------------------------
 # Fanout limit
@@ -234,6 +269,114 @@ foreach name $design(memories) {
 detailed_placement
 
 # ----------------------------------------------------------------------------
+# Long clock nets
+# ----------------------------------------------------------------------------
+# Leaves of small gated subtrees ran up to 700 um to their registers, which
+# gave 369 ps of clock slew at the typical corner (r11). On a net that
+# drives a register farther than the reach, the far loads are grouped by
+# position, and each group gets a repeater within three quarters of a reach
+# of every member, which leaves room for legalization. Trunk nets keep their
+# length, because repeaters there only delay the far branches.
+proc far_groups {loads reach} {
+    set groups {}
+    while {[llength $loads]} {
+        lassign [lindex $loads 0] seed_x seed_y
+        set group {}
+        set rest  {}
+        foreach load $loads {
+            lassign $load x y
+            if {abs($x - $seed_x) + abs($y - $seed_y) <= $reach / 4} { lappend group $load } else { lappend rest $load }
+        }
+        lappend groups $group
+        set loads $rest
+    }
+    return $groups
+}
+
+# A repeater set on a macro would be legalized far from its loads, so it
+# slides along its line towards them until it is clear of every macro. A
+# net that crosses a macro keeps the crossing without a repeater, because
+# the macro rows are taller than the reach.
+set ::macro_boxes {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box  [$inst getBBox]
+    set halo [$block micronsToDbu 5.0]
+    lappend ::macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+                              [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+}
+
+proc clear_of_macros {x y driver_x driver_y share} {
+    for {set step 0} {$step <= 20} {incr step} {
+        set part [expr {$share * (1.0 - $step / 20.0)}]
+        set px [expr {round($x + ($driver_x - $x) * $part)}]
+        set py [expr {round($y + ($driver_y - $y) * $part)}]
+        set clear 1
+        foreach box $::macro_boxes {
+            lassign $box x0 y0 x1 y1
+            if {$px > $x0 && $px < $x1 && $py > $y0 && $py < $y1} { set clear 0; break }
+        }
+        if {$clear} { return [list $px $py] }
+    }
+    return [list $px $py]
+}
+
+set reach     [$block micronsToDbu $cts(clock_reach)]
+set repeater  [lindex $tech(cts_buffers) end]
+set repeaters 0
+set crossings {}
+for {set round 1} {$round <= 20} {incr round} {
+    set inserted 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [lrange [$iterm getAvgXY] 1 2] }
+        }
+        if {$driver eq ""} continue
+        lassign $driver driver_x driver_y
+
+        set far {}
+        set far_registers 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            lassign [$iterm getAvgXY] found x y
+            set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+            if {$distance <= $reach} continue
+            lappend far [list $x $y $distance $iterm]
+            if {[[$iterm getMTerm] getName] eq "CLK" && [[[$iterm getInst] getMaster] getName] ne $design(clock_gate)} {
+                incr far_registers
+            }
+        }
+        if {!$far_registers} continue
+
+        foreach group [far_groups [lsort -integer -decreasing -index 2 $far] $reach] {
+            set x [average [lmap load $group { lindex $load 0 }]]
+            set y [average [lmap load $group { lindex $load 1 }]]
+            set radius   [tcl::mathfunc::max {*}[lmap load $group { expr {abs([lindex $load 0] - $x) + abs([lindex $load 1] - $y)} }]]
+            set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+            set share    [expr {$distance > 0 ? min(1.0, (0.75 * $reach - $radius) / $distance) : 0.0}]
+            lassign [clear_of_macros $x $y $driver_x $driver_y $share] x y
+            if {$distance - abs($x - $driver_x) - abs($y - $driver_y) < 0.2 * $reach} {
+                dict set crossings [$net getName] 1
+                continue
+            }
+            set pins [lmap load $group { string cat [[[lindex $load 3] getInst] getName] / [[[lindex $load 3] getMTerm] getName] }]
+            insert_buffer -buffer_cell $repeater -net [$net getName] -load_pins $pins \
+                -location [list [$block dbuToMicrons $x] [$block dbuToMicrons $y]] -buffer_name clock_repeater
+            incr inserted
+        }
+    }
+    incr repeaters $inserted
+    puts "clock: round $round, $inserted repeaters"
+    if {!$inserted} break
+    detailed_placement
+}
+if {$inserted} { error "clock: clock nets still reach beyond $cts(clock_reach) um after $repeaters repeaters" }
+puts "clock: $repeaters repeaters on clock leaves longer than $cts(clock_reach) um,\
+    [dict size $crossings] left longer where they cross a macro"
+
+# ----------------------------------------------------------------------------
 # SRAM lead
 # ----------------------------------------------------------------------------
 # The branch comes out shorter than the register tree. Buffers go in ahead
@@ -267,6 +410,34 @@ while {$lead - $sram_lead > $step / 2.0} {
 }
 puts [format "clock: SRAM branch leads the registers by %.3f ns at the slow corner with %d delay buffers" \
           $lead $delay_buffers]
+
+# ----------------------------------------------------------------------------
+# Record branch delay
+# ----------------------------------------------------------------------------
+# Buffers go in ahead of the record root until its registers' mean arrival
+# meets the register mean within half a buffer delay.
+set record_pins [lmap name [dict keys $record_registers] { string cat $name /CLK }]
+set record_mean [average [lmap pin $record_pins { pin_arrival $pin }]]
+set lag         [expr {$register_mean - $record_mean}]
+puts [format "clock: record branch leads the registers by %.3f ns at the slow corner as built" $lag]
+
+set step          0.0
+set delay_buffers 0
+while {$lag > $step / 2.0} {
+    insert_buffer -buffer_cell $delay_buffer -net [[[$record_root findITerm A] getNet] getName] \
+        -load_pins [list clock_record_root/A] -buffer_name clock_record_delay \
+        -location [list [$block dbuToMicrons $branch_x] [$block dbuToMicrons $branch_y]]
+    incr delay_buffers
+
+    estimate_parasitics -placement
+    set register_mean [mean_clock_arrival clk slow]
+    set record_mean   [average [lmap pin $record_pins { pin_arrival $pin }]]
+    set step          [expr {$lag - ($register_mean - $record_mean)}]
+    set lag           [expr {$register_mean - $record_mean}]
+    if {$step < 0.01} { error "clock: a delay buffer on the record branch added only [format %.3f $step] ns" }
+}
+puts [format "clock: record branch leads the registers by %.3f ns at the slow corner with %d delay buffers" \
+          $lag $delay_buffers]
 
 # ----------------------------------------------------------------------------
 # Pixel port registers
