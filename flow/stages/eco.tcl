@@ -15,7 +15,9 @@ set folder [report_dir eco]
 # an extraction in its own session left behind (EST-0104). Each corner is
 # scaled as the finish stage and sign-off scale it.
 if {[env_or ECO_PART ""] eq "extract"} {
-    load_stage route
+    read_libraries {}
+    read_db $::env(ECO_SOURCE)
+    read_layer_rc
     set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
     define_process_corner -ext_model_index 0 nominal
     extract_parasitics -ext_model_file $rules
@@ -27,12 +29,16 @@ if {[env_or ECO_PART ""] eq "extract"} {
     exit
 }
 
-set ::env(ECO_PART) extract
-if {[catch {exec openroad -no_init -no_splash -threads [env_or THREADS 4] -exit [info script] \
-                >& $folder/extract.log} message]} {
-    error "eco: extraction failed, see $folder/extract.log: $message"
+set script [file normalize [info script]]
+proc extract_layout {source round} {
+    set ::env(ECO_PART)   extract
+    set ::env(ECO_SOURCE) $source
+    set log $::folder/extract_$round.log
+    if {[catch {exec openroad -no_init -no_splash -threads [env_or THREADS 4] -exit $::script >& $log} message]} {
+        error "eco: extraction failed, see $log: $message"
+    }
+    unset ::env(ECO_PART) ::env(ECO_SOURCE)
 }
-unset ::env(ECO_PART)
 
 load_stage route
 read_constraints
@@ -42,24 +48,9 @@ set block [ord::get_db_block]
 remove_fillers
 set_routing_adjustments
 global_route -congestion_iterations 50
-global_route -start_incremental
-estimate_parasitics -placement
-foreach corner $timing(corners) {
-    read_spef -corner $corner $folder/$corner.spef
-}
-report_stage_timing eco
-file rename -force $folder/summary.rpt $folder/summary_before.rpt
-
-# Repair aims 50 ps past the stage margin, for what legalizing and routing
-# the new cells take back.
-set setup_target [expr {$route(margin) + 0.05}]
-set setup_worst  [setup_slack]
-set hold_worst   [tcl::mathfunc::min {*}[lmap corner $timing(corners) {
-    sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min] }]]
-puts [format "eco: setup %.3f ns, hold %.3f ns on extraction" $setup_worst $hold_worst]
 
 # ----------------------------------------------------------------------------
-# Repair
+# Repair procedures
 # ----------------------------------------------------------------------------
 # The resizer takes a changed net's wires from the global routes, and stops
 # with RSZ-0074 on a net whose route misses some of its pins. Such a net is
@@ -84,15 +75,10 @@ proc repair_holding_nets {command} {
     error "eco: more than 50 nets held"
 }
 
-set before [cell_states $block]
-repair_holding_nets [list repair_design]
-if {$setup_worst < $setup_target} {
-    repair_holding_nets [list repair_timing -setup -setup_margin $setup_target -skip_buffer_removal]
+proc hold_slack {} {
+    return [tcl::mathfunc::min {*}[lmap corner $::timing(corners) {
+        sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min] }]]
 }
-if {$hold_worst < 0.0} {
-    repair_holding_nets [list repair_timing -hold -hold_margin 0.03 -setup_margin $route(margin)]
-}
-puts [format "eco: setup %.3f ns after the repair, before routing" [setup_slack]]
 
 # Unchanged cells keep their places. New and resized cells are legalized
 # with a site free on either side, because two cells that the legalizer set
@@ -123,81 +109,10 @@ proc legalize_changed {block before padding} {
     return $moving
 }
 
-legalize_changed $block $before 1
-
-# The new cells sit where fill was, under wires of other nets that can block
-# their pins. The nets of every cell within a few microns of a changed cell
-# are routed again too, or the router was left with eight violations that
-# forty iterations did not clear.
-set changed {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set state [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-    if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
-    lappend changed $inst
-}
-
-set reach [$block micronsToDbu 5.0]
-set bucket [$block micronsToDbu 20.0]
-set areas {}
-foreach inst $changed {
-    set box [$inst getBBox]
-    set area [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
-                   [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
-    for {set x [expr {[lindex $area 0] / $bucket}]} {$x <= [lindex $area 2] / $bucket} {incr x} {
-        for {set y [expr {[lindex $area 1] / $bucket}]} {$y <= [lindex $area 3] / $bucket} {incr y} {
-            dict lappend areas "$x,$y" $area
-        }
-    }
-}
-
-set neighbours {}
-foreach inst [$block getInsts] {
-    if {![string match CORE* [[$inst getMaster] getType]]} continue
-    set box [$inst getBBox]
-    set key "[expr {[$box xMin] / $bucket}],[expr {[$box yMin] / $bucket}]"
-    if {![dict exists $areas $key]} continue
-    foreach area [dict get $areas $key] {
-        lassign $area x0 y0 x1 y1
-        if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
-            lappend neighbours $inst
-            break
-        }
-    }
-}
-
-# Clock nets of the neighbours keep their wires. Routed again beside the
-# new cells with their wider spacing, the gated clock nets left the router
-# with eight spacing markers that no iteration cleared (run r11).
-set touched {}
-foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
-    }
-}
-foreach inst $neighbours {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
-        dict set touched [$net getName] $net
-    }
-}
-foreach net [dict values $touched] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-puts "eco: [llength $changed] cells added, resized or moved, [llength $neighbours] beside them,\
-    [dict size $touched] nets routed again"
-global_route -end_incremental
-
-# ----------------------------------------------------------------------------
-# Routing
-# ----------------------------------------------------------------------------
-# The router writes its markers every five iterations. A round that ends
-# with markers routes again the nets that they name, with those of every
-# cell under a marker, because a new cell under older wires can have its
-# pins blocked by nets that the repair never touched.
+# The router writes its markers every five iterations. A routing attempt
+# that ends with markers routes again the nets that they name, with those
+# of every cell under a marker, because a new cell under older wires can
+# have its pins blocked by nets that the repair never touched.
 proc marker_count {report} {
     set count 0
     set handle [open $report]
@@ -263,46 +178,163 @@ proc marker_cells {block box} {
     return $cells
 }
 
-set ::eco_cells {}
-foreach inst [$block getInsts] {
-    if {[string match CORE* [[$inst getMaster] getType]]} { lappend ::eco_cells $inst }
-}
-
-set diode [lindex $tech(antenna_cell) 0]
-set rounds 0
-set markers 0
-for {set attempt 1} {$attempt <= 3} {incr attempt} {
-    detailed_route -output_drc $folder/drc.rpt -drc_report_iter_step 5 -droute_end_iter 12 -verbose 1
-    while {[check_antennas -report_file $folder/antenna.rpt] && $rounds < 3} {
-        repair_antennas $diode
-        detailed_route -output_drc $folder/drc.rpt -drc_report_iter_step 5 -droute_end_iter 12 -verbose 1
-        incr rounds
+# ----------------------------------------------------------------------------
+# Rounds
+# ----------------------------------------------------------------------------
+# Each round repairs on an extraction of the layout before it and routes the
+# changes. Routing the first round took back 0.11 ns on r11, on nets beside
+# the new cells, so the next round repairs what is left on the routed wires.
+set setup_target [expr {$route(margin) + 0.05}]
+set source       [stage_odb route]
+set diode        [lindex $tech(antenna_cell) 0]
+set markers      0
+for {set round 1} {$round <= 3} {incr round} {
+    extract_layout $source $round
+    global_route -start_incremental
+    estimate_parasitics -placement
+    foreach corner $timing(corners) {
+        read_spef -corner $corner $folder/$corner.spef
     }
-    set markers [marker_count $folder/drc.rpt]
-    puts "eco: routing attempt $attempt left $markers markers"
-    if {$markers == 0} break
-    file copy -force $folder/drc.rpt $folder/drc_attempt$attempt.rpt
+    if {$round == 1} {
+        report_stage_timing eco
+        file rename -force $folder/summary.rpt $folder/summary_before.rpt
+    }
 
-    # Cells under a marker move off their neighbours by a site more
-    set marked [marker_instances $block $folder/drc.rpt]
-    set states [cell_states $block]
-    foreach name $marked { dict unset states $name }
-    set moved [legalize_changed $block $states [expr {$attempt + 1}]]
-    puts "eco: [llength $moved] cells under markers placed again: [join [lrange $moved 0 9] { }]"
+    set setup_worst [setup_slack]
+    set hold_worst  [hold_slack]
+    set capacitance [sta::max_capacitance_violation_count]
+    puts [format "eco: round %d, setup %.3f ns, hold %.3f ns, %d pins over capacitance on extraction" \
+              $round $setup_worst $hold_worst $capacitance]
+    if {$setup_worst >= $route(margin) && $hold_worst >= 0.0 && $capacitance == 0} {
+        global_route -end_incremental
+        break
+    }
 
-    set nets [marker_nets $block $folder/drc.rpt]
-    foreach name $moved {
-        foreach iterm [[$block findInst $name] getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} { lappend nets $net }
+    # Global routing reads long wires over the macro rows short (TopMetal1
+    # -14.9% in r11), so capacitance is repaired with a fifth in hand.
+    # Setup aims 50 ps past the stage margin, for what legalizing and
+    # routing the new cells take back.
+    set before [cell_states $block]
+    repair_holding_nets [list repair_design -cap_margin 20]
+    if {$setup_worst < $setup_target} {
+        repair_holding_nets [list repair_timing -setup -setup_margin $setup_target -skip_buffer_removal]
+    }
+    if {[hold_slack] < 0.0} {
+        repair_holding_nets [list repair_timing -hold -hold_margin 0.03 -setup_margin $route(margin)]
+    }
+    puts [format "eco: round %d, setup %.3f ns after the repair, before routing" $round [setup_slack]]
+    legalize_changed $block $before 1
+
+    # The new cells sit where fill was, under wires of other nets that can
+    # block their pins. The nets of every cell within a few microns of a
+    # changed cell are routed again too, or the router was left with eight
+    # violations that forty iterations did not clear.
+    set changed {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set state [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+        if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
+        lappend changed $inst
+    }
+
+    set reach [$block micronsToDbu 5.0]
+    set bucket [$block micronsToDbu 20.0]
+    set areas {}
+    foreach inst $changed {
+        set box [$inst getBBox]
+        set area [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+                       [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+        for {set x [expr {[lindex $area 0] / $bucket}]} {$x <= [lindex $area 2] / $bucket} {incr x} {
+            for {set y [expr {[lindex $area 1] / $bucket}]} {$y <= [lindex $area 3] / $bucket} {incr y} {
+                dict lappend areas "$x,$y" $area
+            }
         }
     }
-    foreach net $nets {
+
+    set neighbours {}
+    foreach inst [$block getInsts] {
+        if {![string match CORE* [[$inst getMaster] getType]]} continue
+        set box [$inst getBBox]
+        set key "[expr {[$box xMin] / $bucket}],[expr {[$box yMin] / $bucket}]"
+        if {![dict exists $areas $key]} continue
+        foreach area [dict get $areas $key] {
+            lassign $area x0 y0 x1 y1
+            if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+                lappend neighbours $inst
+                break
+            }
+        }
+    }
+
+    # Clock nets of the neighbours keep their wires. Routed again beside
+    # the new cells with their wider spacing, the gated clock nets left the
+    # router with eight spacing markers that no iteration cleared (r11).
+    set touched {}
+    foreach inst $changed {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+        }
+    }
+    foreach inst $neighbours {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+            dict set touched [$net getName] $net
+        }
+    }
+    foreach net [dict values $touched] {
         set wire [$net getWire]
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
-    puts "eco: [llength $nets] nets at the markers routed again"
+    puts "eco: [llength $changed] cells added, resized or moved, [llength $neighbours] beside them,\
+        [dict size $touched] nets routed again"
+    global_route -end_incremental
+
+    # Routing
+    set ::eco_cells {}
+    foreach inst [$block getInsts] {
+        if {[string match CORE* [[$inst getMaster] getType]]} { lappend ::eco_cells $inst }
+    }
+    set rounds 0
+    for {set attempt 1} {$attempt <= 3} {incr attempt} {
+        detailed_route -output_drc $folder/drc.rpt -drc_report_iter_step 5 -droute_end_iter 12 -verbose 1
+        while {[check_antennas -report_file $folder/antenna.rpt] && $rounds < 3} {
+            repair_antennas $diode
+            detailed_route -output_drc $folder/drc.rpt -drc_report_iter_step 5 -droute_end_iter 12 -verbose 1
+            incr rounds
+        }
+        set markers [marker_count $folder/drc.rpt]
+        puts "eco: routing attempt $attempt left $markers markers"
+        if {$markers == 0} break
+        file copy -force $folder/drc.rpt $folder/drc_attempt$attempt.rpt
+
+        # Cells under a marker move off their neighbours by a site more
+        set marked [marker_instances $block $folder/drc.rpt]
+        set states [cell_states $block]
+        foreach name $marked { dict unset states $name }
+        set moved [legalize_changed $block $states [expr {$attempt + 1}]]
+        puts "eco: [llength $moved] cells under markers placed again: [join [lrange $moved 0 9] { }]"
+
+        set nets [marker_nets $block $folder/drc.rpt]
+        foreach name $moved {
+            foreach iterm [[$block findInst $name] getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial]} { lappend nets $net }
+            }
+        }
+        foreach net $nets {
+            set wire [$net getWire]
+            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        }
+        puts "eco: [llength $nets] nets at the markers routed again"
+    }
+    if {$markers} break
+
+    set source $folder/round$round.odb
+    write_db $source
 }
+
 set antenna_nets [check_antennas -report_file $folder/antenna.rpt]
 
 set open_nets {}

@@ -44,8 +44,11 @@ proc reroute_moved_cells {} {
     global_route -end_incremental
 }
 
+# Global routes read long wires over the macro rows short (TopMetal1 -14.9%
+# against extraction in r11, where two buffers drove 349 fF against 300), so
+# capacitance is repaired with a fifth in hand.
 estimate_parasitics -global_routing
-repair_design
+repair_design -cap_margin 20
 reroute_moved_cells
 
 # Setup repair may buffer here, since the block's own layer table makes
