@@ -75,6 +75,33 @@ proc repair_holding_nets {command} {
     error "eco: more than 50 nets held"
 }
 
+# repair_design sizes and buffers by the global-route estimate of a wire,
+# which reads nets across the macro rows short, so it left buffers driving
+# up to 350 fF against 300 on extraction (r11). Such a driver takes the next
+# drive strength of its own function until it meets the limit.
+proc size_capacitance_violators {} {
+    set text ""
+    tee -variable text -quiet {report_check_types -max_capacitance -violators}
+    set resized {}
+    foreach line [split $text "\n"] {
+        if {![regexp {^(\S+)/(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $line -> cell pin limit load]} continue
+        set inst [[ord::get_db_block] findInst $cell]
+        if {$inst eq "NULL"} { set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $cell]] }
+        if {$inst eq "NULL"} { error "eco: no instance $cell over capacitance" }
+        if {[dict exists $resized $cell]} continue
+        if {![regexp {^(.*)_([0-9]+)$} [[$inst getMaster] getName] -> base size]} continue
+        foreach larger {2 4 8 16} {
+            if {$larger <= $size} continue
+            set master [[ord::get_db] findMaster ${base}_$larger]
+            if {$master eq "NULL" || [lsearch -exact $::tech(dont_use) [$master getName]] >= 0} continue
+            $inst swapMaster $master
+            dict set resized $cell [$master getName]
+            break
+        }
+    }
+    puts "eco: [dict size $resized] drivers over capacitance sized up: [dict values $resized]"
+}
+
 proc hold_slack {} {
     return [tcl::mathfunc::min {*}[lmap corner $::timing(corners) {
         sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min] }]]
@@ -216,6 +243,7 @@ for {set round 1} {$round <= 3} {incr round} {
     # routing the new cells take back.
     set before [cell_states $block]
     repair_holding_nets [list repair_design -cap_margin 20]
+    size_capacitance_violators
     if {$setup_worst < $setup_target} {
         repair_holding_nets [list repair_timing -setup -setup_margin $setup_target -skip_buffer_removal]
     }
