@@ -112,7 +112,7 @@ $(BLOCK)/synth.odb: $(STAMPS)/link.sha256
 # Layout stages: each takes the database of the stage before
 define layout_stage
 $(STAMPS)/$(1).sha256: $(BLOCK)/$(2).odb $(TECH_OUT) FORCE
-	$$(call stamp,flow/stages/$(1).tcl $(BLOCK)/$(2).odb $(LAYOUT_IN),)
+	$$(call stamp,flow/stages/$(1).tcl $(BLOCK)/$(2).odb $(LAYOUT_IN),$(3))
 
 $(BLOCK)/$(1).odb: $(STAMPS)/$(1).sha256
 	@mkdir -p $(LOGS)
@@ -122,7 +122,7 @@ endef
 $(eval $(call layout_stage,floorplan,synth))
 $(eval $(call layout_stage,place,floorplan))
 $(eval $(call layout_stage,cts,place))
-$(eval $(call layout_stage,route,cts))
+$(eval $(call layout_stage,route,cts,finish from $(FINISH_FROM)))
 $(eval $(call layout_stage,eco,route))
 $(eval $(call layout_stage,finish,$(FINISH_FROM)))
 

@@ -209,13 +209,15 @@ proc marker_cells {block box} {
 # Rounds
 # ----------------------------------------------------------------------------
 # Each round repairs on an extraction of the layout before it and routes the
-# changes. Routing the first round took back 0.11 ns on r11, on nets beside
-# the new cells, so the next round repairs what is left on the routed wires.
-set setup_target [expr {$route(margin) + 0.05}]
+# changes. On the r11 trial, routing took back 0.10 to 0.16 ns of what each
+# round had repaired, on the new cells' nets and those beside them, so setup
+# repair aims 0.2 ns past the stage margin, and the next round repairs what
+# is left on the routed wires.
+set setup_target [expr {$route(margin) + 0.20}]
 set source       [stage_odb route]
 set diode        [lindex $tech(antenna_cell) 0]
 set markers      0
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= 2} {incr round} {
     extract_layout $source $round
     global_route -start_incremental
     estimate_parasitics -placement
@@ -230,21 +232,20 @@ for {set round 1} {$round <= 3} {incr round} {
     set setup_worst [setup_slack]
     set hold_worst  [hold_slack]
     set capacitance [sta::max_capacitance_violation_count]
-    puts [format "eco: round %d, setup %.3f ns, hold %.3f ns, %d pins over capacitance on extraction" \
-              $round $setup_worst $hold_worst $capacitance]
-    if {$setup_worst >= $route(margin) && $hold_worst >= 0.0 && $capacitance == 0} {
+    set antennas    [check_antennas -report_file $folder/antenna_before.rpt]
+    puts [format "eco: round %d, setup %.3f ns, hold %.3f ns, %d pins over capacitance, %d antenna nets on extraction" \
+              $round $setup_worst $hold_worst $capacitance $antennas]
+    if {$setup_worst >= $route(margin) && $hold_worst >= 0.0 && $capacitance == 0 && $antennas == 0} {
         global_route -end_incremental
         break
     }
 
     # Global routing reads long wires over the macro rows short (TopMetal1
-    # -14.9% in r11), so capacitance is repaired with a fifth in hand.
-    # Setup aims 50 ps past the stage margin, for what legalizing and
-    # routing the new cells take back.
+    # -14.9% in r11), so capacitance is repaired with a fifth in hand
     set before [cell_states $block]
     repair_holding_nets [list repair_design -cap_margin 20]
     size_capacitance_violators
-    if {$setup_worst < $setup_target} {
+    if {$setup_worst < $route(margin)} {
         repair_holding_nets [list repair_timing -setup -setup_margin $setup_target -skip_buffer_removal]
     }
     if {[hold_slack] < 0.0} {

@@ -131,9 +131,17 @@ puts $handle [format "%-28s %8d" "Antenna repair rounds" $rounds]
 close $handle
 puts [exec cat $folder/routing.rpt]
 
-if {$markers || $antenna_nets || [llength $open_nets]} {
+# Antenna repair can trade nets back and forth: in r12 the rounds went from
+# 56 nets to 5, 1 and 5 again. With the ECO stage on, the nets left are
+# repaired there together with its own changes, and the ECO stage fails if
+# any remains.
+set eco_on [expr {[env_or FINISH_FROM route] eq "eco"}]
+if {$markers || ($antenna_nets && !$eco_on) || [llength $open_nets]} {
     write_db [stage_odb route.failed]
     error "route: $markers violations, $antenna_nets antenna nets and [llength $open_nets] unrouted nets ([lrange $open_nets 0 4])"
+}
+if {$antenna_nets} {
+    puts "route: $antenna_nets antenna nets left for the ECO stage"
 }
 
 # ----------------------------------------------------------------------------
