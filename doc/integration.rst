@@ -16,14 +16,16 @@ IHP SG13G2 with nine SRAM macros of the PDK. It runs its core on ``clk`` at
 asynchronous. The ports, registers and ordering rules are given in the
 Yalu-SEG interface, and the design in the Yalu-SEG specification.
 
-The figures of these notes come from run r11, the release build (commit
-ee1f59d for every layout stage and f8d419e for the finish stage, without the
-ECO stage), and from its sign-off run. That block is not signed off, and what
+The figures of these notes come from run r12, the release build (commit
+87b9678 up to the routing checkpoint, b5bb3f4 from there, with the ECO
+stage), and from its sign-off run. That block is not signed off, and what
 still misses is listed in section 9. The tables of the outline, the
 signal pins, the supply straps and pins, the clock insertion delay and the
 scan chains were written by ``flow/reports/integration_tables.tcl`` from the
-final database of run r11 (sha256 7355d681...2b5b) and are pasted here
-unchanged. They are written again for a later run with the following
+final database of run r12 (sha256 c9144d00...4623) and are pasted here
+unchanged. The worst port paths of section 5 are still those of run r11,
+read from its sign-off endpoint slacks, and were not taken again for r12,
+whose sign-off met every port path. They are written again for a later run with the following
 command, from the repository root:
 
 ::
@@ -35,10 +37,10 @@ abstract view.
 
 The hand-off views are written by ``make handoff`` and read back once each
 by the tool that will use them. They are listed below with the read-back
-result of run r11.
+result of run r12.
 
 ======================  =============================================  =========
-View                    File under ``build/yalu_seg/handoff``          Run r11
+View                    File under ``build/yalu_seg/handoff``          Run r12
 ======================  =============================================  =========
 Layout                  ``yalu_seg.gds``                               Read back
 Abstract                ``yalu_seg.lef``                               Read back
@@ -52,7 +54,7 @@ Timing models           ``yalu_seg_CORNER.lib``, three corners         Read back
 2. Outline and pins
 ===================
 
-The outline of run r11 is listed below, in um from the die origin.
+The outline of run r12 is listed below, in um from the die origin.
 
 =============  ====================================
 Item           Value
@@ -70,7 +72,7 @@ openings at the signal pins on Metal2 and Metal3, and TopMetal1 everywhere
 except at the supply pins. The chip therefore routes over the block on
 TopMetal2 only.
 
-Every signal pin lies on a die edge. The 206 signal pins of run r11 are
+Every signal pin lies on a die edge. The 206 signal pins of run r12 are
 listed below by edge and layer, in the order of increasing coordinate along
 each edge. A bus range runs from the first pin to the last (``pix_data[0:31]``
 starts with bit 0 at the lowest y), and the coordinates are pin centres in
@@ -137,7 +139,7 @@ south  Metal2  apb_prdata[10:19]  10    (529.44, 0.36)     (551.04, 0.36)     2.
 
 The block has one supply, VDD at 1.2 V nominal, and VSS. The SRAM array
 supply (``VDDARRAY!``) is tied to VDD inside the block. The supply rails and
-straps of run r11 are listed below from the special wires of the grid,
+straps of run r12 are listed below from the special wires of the grid,
 without the fill patches under the stacked vias. Lines counts the distinct
 centrelines, the pitch is the most frequent distance between neighbouring
 centrelines of one net, and the offset is the first centreline from the die
@@ -155,7 +157,7 @@ VSS  TopMetal1  strap  vertical    3.20        28     75.60       28.98        1
 ===  =========  =====  ==========  ==========  =====  ==========  ===========  ============
 
 The TopMetal1 straps are the supply pins of the block. The supply pins of
-run r11 are listed below.
+run r12 are listed below.
 
 ===  =========  ======  ==============
 Net  Layer      Shapes  Shape (um)
@@ -172,19 +174,20 @@ The static IR-drop limit of the block is 3% of the supply on each rail
 (36 mV at 1.2 V), counted from its TopMetal1 pins to the cell and SRAM pins.
 The drop of the chip's grid up to those pins adds to it, so the chip must
 hold its own grid within the chip's limit less the block's 3%. The figures of
-run r11 are listed below. They are estimates, because the instance power
+run r12 are listed below. They are estimates, because the instance power
 comes from the typical corner alone.
 
 ======  ============  ===================  ===============================
-Rail    Limit         Drop, run r11        Worst point (um)
+Rail    Limit         Drop, run r12        Worst point (um)
 ======  ============  ===================  ===============================
-VDD     3% (36 mV)    0.940 mV (0.078%)    clock_sram_delay28737
-                                           (17.24, 528.75)
-VSS     3% (36 mV)    0.756 mV (0.063%)    ``u_equiv.root_of[43]``
-                                           (2118.66, 857.76)
+VDD     3% (36 mV)    1.12 mV (0.093%)     ``FILLER_136_0``
+                                           (12.00, 529.20)
+VSS     3% (36 mV)    0.866 mV (0.072%)    ``clkbuf_6_40__f_clk_regs``
+                                           (1290.00, 593.85)
 ======  ============  ===================  ===============================
 
-The power of run r11 is listed below, from the testbench's workload run at
+The power of run r11 is listed below (run r12 gives 36.7 mW in all, whose
+parts were not taken), from the testbench's workload run at
 115 MHz with the typical corner (1.20 V, 25 C) and the typical SRAM views.
 The figures are estimates. The activity comes from a simulation without cell
 delays, so glitch power is left out. The mean supply current is about 30.0 mA.
@@ -203,7 +206,7 @@ Of which leakage           0.014
 4. Clocks
 =========
 
-The clock insertion delay of run r11 is listed below, from the clock pin to
+The clock insertion delay of run r12 is listed below, from the clock pin to
 the register clock pins with sign-off's extracted parasitics. Each arrival is
 taken midway between the early and the late edge, so that the 5% derates
 cancel. The SRAM clock pins hang on their own branch of the ``clk`` tree and
@@ -214,23 +217,23 @@ mean. The Yalu-SEG specification, section 10, asks for a lead of about
 =====  ======================  =========  ========  =========  ========  =====  ==============  ==============
 Clock  Corner                  Registers  Min (ns)  Mean (ns)  Max (ns)  SRAMs  SRAM mean (ns)  SRAM lead (ns)
 =====  ======================  =========  ========  =========  ========  =====  ==============  ==============
-clk    slow (1.08 V, 125 C)    6730       2.036     2.267      2.845     13     1.725           0.542
-clk    typical (1.20 V, 25 C)  6730       1.277     1.420      1.819     13     1.066           0.354
-clk    fast (1.32 V, -40 C)    6730       0.845     0.944      1.254     13     0.702           0.242
-pclk   slow (1.08 V, 125 C)    283        1.110     1.264      1.382     0      -               -
-pclk   typical (1.20 V, 25 C)  283        0.707     0.807      0.887     0      -               -
-pclk   fast (1.32 V, -40 C)    283        0.471     0.538      0.592     0      -               -
+clk    slow (1.08 V, 125 C)    6730       1.865     2.103      3.052     13     1.606           0.497
+clk    typical (1.20 V, 25 C)  6730       1.176     1.326      2.081     13     1.010           0.316
+clk    fast (1.32 V, -40 C)    6730       0.782     0.887      1.497     13     0.675           0.212
+pclk   slow (1.08 V, 125 C)    283        1.095     1.280      1.408     0      -               -
+pclk   typical (1.20 V, 25 C)  283        0.692     0.814      0.899     0      -               -
+pclk   fast (1.32 V, -40 C)    283        0.456     0.541      0.598     0      -               -
 =====  ======================  =========  ========  =========  ========  =====  ==============  ==============
 
 The port budgets of section 5 are counted from the mean arrival at the
 registers, not from the clock pin. The chip's tree must therefore deliver
 the clock edge to the block's ``clk`` and ``pclk`` pins earlier than to its
 own registers by the mean insertion delay of the corner. The 36 pixel port
-registers stay within 0.076 ns of the ``clk`` mean at the slow corner
-(0.053 ns typical). Of the 69 record registers, ``u_rec_fifo.dout_full`` and
-``hold_count[1:0]`` arrive 0.530 ns after the mean at the slow corner, while
-the ``rec_tdata`` registers stay within 0.083 ns of it. The slacks of the
-port paths below include these offsets.
+registers stay within 0.023 ns of the ``clk`` mean at the slow corner
+(0.007 ns typical), and the 69 record registers within 0.132 ns (0.097 ns
+typical). The record port logic has a branch of its own from the clock
+pin, delayed to the register mean (Yalu-SEG specification, section 10).
+The slacks of the port paths below include these offsets.
 
 The spread between the first and the last register of ``clk`` is internal to
 the block and is covered by its own sign-off.
@@ -354,7 +357,7 @@ Capture is not a mode of the constraints, so sign-off does not time it.
 The eight chains do not mix clocks and do not end on the first stage of a
 synchronizer (Yalu-SEG specification, section 9). Each tail leaves through an
 AND gate with ``scan_en``, so ``scan_out`` is low outside shift. The 7,013
-scan flops of run r11 stand on the chains listed below. The length is the sum
+scan flops of run r12 stand on the chains listed below. The length is the sum
 of the distances between neighbouring flops in x and y.
 
 =====  =====  =====  ==========  ===========  ===========
@@ -366,8 +369,8 @@ Chain  Clock  Flops  Scan input  Scan output  Length (um)
 3      clk    961    scan_in[3]  scan_out[3]  32276
 4      clk    961    scan_in[4]  scan_out[4]  34359
 5      clk    961    scan_in[5]  scan_out[5]  35681
-6      clk    961    scan_in[6]  scan_out[6]  31796
-7      pclk   283    scan_in[7]  scan_out[7]  13856
+6      clk    961    scan_in[6]  scan_out[6]  31795
+7      pclk   283    scan_in[7]  scan_out[7]  13855
 =====  =====  =====  ==========  ===========  ===========
 
 A load of the longest chain takes 964 shift cycles, or 38.6 us at 40 ns.
@@ -389,7 +392,7 @@ typical    ``typ_1p20V_25C``             ``typ_1p20V_25C``            nominal
 fast       ``fast_1p32V_m40C``           ``fast_1p32V_m55C``          0.88 x nominal
 =========  ============================  ===========================  ================
 
-In run r11 the fast SPEF carries 0.88 times the nominal capacitance. The
+In run r12 the fast SPEF carries 0.88 times the nominal capacitance. The
 0.79 of run r08 came from a flow fault, in which the finish stage passed
 ``adjust_rc`` the ratio to the slow corner (0.88 / 1.12), and that fault is
 fixed.
@@ -426,20 +429,20 @@ The clock insertion delay is folded into the arcs of the model, so the
 latencies of section 4 must not be added to the model's clock pins again.
 
 Each model is checked against the flat block of its corner at every port
-with the func constraints. The largest differences of run r11 are listed
+with the func constraints. The largest differences of run r12 are listed
 below as model slack less flat slack, so a positive figure means that the
 model reads the port better than the flat block.
 
 =========  ==========================  ===========================  ========================
 Corner     Setup, clocked ports (ns)   Setup, bounded ports (ns)    Hold (ns)
 =========  ==========================  ===========================  ========================
-slow       +0.365 (``apb_paddr[7]``)   +1.599 (``rst_n``)           +0.255 (``rec_tready``)
-typical    +0.227 (``apb_paddr[10]``)  +0.924 (``rst_n``)           +0.149 (``rec_tready``)
-fast       +0.142 (``apb_paddr[10]``)  +0.549 (``rst_n``)           +0.090 (``rec_tready``)
+slow       +0.296 (``apb_paddr[2]``)   +1.476 (``rst_n``)           +0.231 (``rec_tready``)
+typical    +0.185 (``apb_paddr[2]``)   +0.851 (``rst_n``)           +0.132 (``rec_tready``)
+fast       +0.114 (``apb_paddr[3]``)   +0.506 (``rst_n``)           +0.077 (``rec_tready``)
 =========  ==========================  ===========================  ========================
 
 The model is optimistic at every timed input, for setup and hold, and on
-output setup. It is pessimistic only on output hold, by up to 0.092 ns at
+output setup. It is pessimistic only on output hold, by up to 0.096 ns at
 the slow corner. The bounded ports (``rst_n``, ``presetn`` and
 ``scan_in[7:0]``) carry no hold check in either view. Port paths with less
 slack than the differences above must therefore be timed flat, from
@@ -448,32 +451,19 @@ slack than the differences above must therefore be timed flat, from
 9. Open items
 =============
 
-The items still open in run r11 are listed below with their effect on
+The items still open in run r12 are listed below with their effect on
 integration. They come from the block's pending list (``signoff/pending``)
 and the open items of the Yalu-SEG README.
 
 ==========================  ========================================  ==================================
-Item                        Run r11                                   Effect on integration
+Item                        Run r12                                   Effect on integration
 ==========================  ========================================  ==================================
-Setup after routing         -0.223 ns at the slow corner on           The block does not yet meet
-                            extraction, 20 endpoints of the           8.70 ns at the slow corner
-                            equivalence table
-Hold                        -0.284 ns slow, -0.230 ns typical and     Inside the block, on the
-                            -0.194 ns fast, on the attribute stage    scan inputs of the attribute
-                            registers in both modes                   stage registers
-Capacitance                 5 pins over capacitance at the slow       Inside the block
-                            corner (worst 349 fF against 300) and
-                            2 at the typical corner
-Clock slew and port skew    368.9 ps against 150 ps at 14 register    Inside the block; the port
-                            clock pins (typical corner); record       paths of those registers
-                            port registers 0.530 ns from the clk      are met at every corner
-                            mean (slow corner, limit 0.5 ns)
-Layer RC correlation        TopMetal1 -14.9% between global route     Inside the block, 0.6% of the
+Clock slew                  189.7 ps against 150 ps at 5 register     Inside the block; every path
+                            clock pins at the typical corner, on      of those registers is met at
+                            leaves of gated subtrees                  every corner
+Layer RC correlation        TopMetal1 -12.3% between global route     Inside the block, 0.7% of the
                             and extraction, the other layers within   wire capacitance
                             5%
-ECO stage                   Not run in the release build, because     Timing repair on extraction is
-                            its routing leaves two Metal1 spacing     still to come
-                            markers
 Density                     Not checked by the sign-off DRC, which    The chip's DRC with fill must
                             also takes the SRAMs as black boxes       cover the block
 Label write limit           Not held in four cases of the Yalu-SEG    Functional, seen at the ports only

@@ -549,6 +549,15 @@ The macro input hold is 0.85 ns on the address and 0.91 to 1.05 ns on the
 data at the slow corner. The early macro clock covers 0.5 ns of it, which
 would otherwise need hold buffers on about 500 macro inputs.
 
+The record port logic also hangs on a branch of its own from the clock
+pin: the ungated registers (``rec_tvalid``, ``rec_tlast``, ``dout_full`` and
+``hold_count``) and the output and hold clock gates of the record FIFO with
+their registers. The branch is delayed until the mean arrival at its clock
+pins meets the register mean. The record ports lie at the far corner from
+the clock pin, below the macro rows, and on the register tree
+``dout_full`` arrived 0.53 ns after the mean at the slow corner, against
+the sign-off limit of 0.5 ns for port registers.
+
 11. Timing budgets
 ==================
 

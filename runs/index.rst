@@ -32,6 +32,7 @@ r08    Sign-off, RTL 092f5a0        det. route  -1.375    -384.198 -0.205    0  
 r09    Block RC table on r08        global rt.  -1.118    n/a      n/a       0           n/a    n/a
 r10    Block RC table, old RTL      global rt.  -0.373    -40.942  -1.701    0           n/a    n/a
 r11    Release 1.0, RTL ee1f59d     det. route  -0.223    -2.347   -0.284    0           0      924,976
+r12    Clock branches, ECO rounds   ECO         +0.012    0.000    +0.027    0           0      930,450
 =====  ===========================  ==========  ========  =======  ========  ==========  =====  ===============
 
 2. Records
@@ -49,3 +50,4 @@ The records below give the cause and the fix of each decision.
 * r09_layer_rc_table.rst: the block's layer RC table, tried on the r08 global routes
 * r10_block_table_old_rtl.rst: the block's table on the RTL of 092f5a0, stopped at global route
 * r11_release_signoff.rst: release run with the registered SRAM inputs, ECO trials and sign-off
+* r12_clock_branches_and_eco.rst: clock leaves and record branch, ECO rounds tried on r11, release run
