@@ -6,7 +6,11 @@
 # Run in openroad from the repository root, after the correlation passes on
 # the same inputs:
 #   openroad -no_init -exit tests/rc_correlation_fails.tcl
-# RC_GRT_DB, RC_ROUTED_DB and RC_SIGNOFF are passed on to the correlation.
+# RC_GRT_DB, RC_ROUTED_DB, RC_REFERENCE_DB and RC_SIGNOFF are passed on to
+# the correlation. The slack tables that the passing run timed on extraction
+# (reference.tsv before the ECO, agreement.tsv on the final database) are
+# given to each case, shifted where a case needs it, in place of timing the
+# extractions again.
 
 source flow/lib/common.tcl
 
@@ -28,11 +32,26 @@ proc run_correlation {settings} {
 set verdicts {}
 
 # ----------------------------------------------------------------------------
-# Capacitance doubled and sign-off slack 2 ns lower
+# Capacitance doubled, slack before the ECO and at sign-off 2 ns lower
 # ----------------------------------------------------------------------------
-# On inputs that meet both limits, the doubled capacitance is at least 90%
-# high and each endpoint at least 1.75 ns off, so every layer and endpoint
-# must miss.
+# On inputs that meet every limit, the doubled capacitance is at least 90%
+# high, each endpoint before the ECO at least 1.75 ns off global route, and
+# the final database's timing at least 1.99 ns off sign-off, so every layer,
+# the endpoints and the agreement must miss.
+set passed $flow(block)/reports/rc_correlation
+foreach table {reference.tsv agreement.tsv} {
+    if {![file exists $passed/$table]} { error "rc_correlation_fails: $passed/$table is missing, run the correlation first" }
+}
+set handle [open $passed/reference.tsv]
+set shifted [open $folder/reference.tsv w]
+foreach line [split [string trim [read $handle]] \n] {
+    lassign [split $line \t] endpoint value
+    puts $shifted [join [list $endpoint [format %.6f [expr {$value - 2.0}]]] \t]
+}
+close $shifted
+close $handle
+file copy -force $passed/agreement.tsv $folder/agreement.tsv
+
 set handle [open $flow(layer_rc)]
 set scaled [open $folder/layer_rc.tcl w]
 foreach line [split [read $handle] \n] {
@@ -61,16 +80,20 @@ close $shifted
 close $handle
 file link -symbolic $folder/signoff/parasitics [file normalize $signoff/parasitics]
 
-lassign [run_correlation [list LAYER_RC $folder/layer_rc.tcl RC_SIGNOFF $folder/signoff]] code failures
-set layers [llength [lsearch -all $failures "*wire capacitance*limit 5%"]]
-set slack  [lsearch -inline $failures "*of the 500 worst setup endpoints differ*"]
-lappend verdicts [expr {$code == 1 && $layers > 0 && $slack ne ""}] \
-    "skewed RC and slack: status $code, $layers layers missed, [expr {$slack eq "" ? [lindex $failures 0] : $slack}]"
+lassign [run_correlation [list LAYER_RC $folder/layer_rc.tcl RC_SIGNOFF $folder/signoff \
+                             RC_REFERENCE_TSV $folder/reference.tsv RC_AGREEMENT_TSV $folder/agreement.tsv]] code failures
+set layers    [llength [lsearch -all $failures "*wire capacitance*limit 5%"]]
+set slack     [lsearch -inline $failures "*of the 500 worst setup endpoints before the ECO differ*"]
+set agreement [lsearch -inline $failures "*differs from sign-off by up to*"]
+lappend verdicts [expr {$code == 1 && $layers > 0 && $slack ne "" && $agreement ne ""}] \
+    "skewed RC and slack: status $code, $layers layers missed, [expr {$slack eq "" ? [lindex $failures 0] : $slack}];\
+     [expr {$agreement eq "" ? "agreement not flagged" : $agreement}]"
 
 # ----------------------------------------------------------------------------
 # Sign-off not run
 # ----------------------------------------------------------------------------
-lassign [run_correlation [list RC_SIGNOFF $folder/empty]] code failures
+lassign [run_correlation [list RC_SIGNOFF $folder/empty \
+                             RC_REFERENCE_TSV $passed/reference.tsv RC_AGREEMENT_TSV $passed/agreement.tsv]] code failures
 lappend verdicts [expr {$code == 1 && [llength $failures] == 1}] "no sign-off tables: status $code, [lindex $failures 0]"
 
 # ----------------------------------------------------------------------------

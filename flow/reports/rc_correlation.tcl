@@ -6,10 +6,22 @@
 # Run in openroad from the repository root once sign-off has timed the
 # routed block:
 #   openroad -no_init -exit flow/reports/rc_correlation.tcl
-# RC_GRT_DB, RC_ROUTED_DB and RC_SIGNOFF name the global-routed database,
-# the routed database and the sign-off output folder (defaults
-# build/yalu_seg/grt.odb, build/yalu_seg/final.odb, build/signoff/yalu_seg).
-# Exits with status 1 on a missed limit and when a figure is missing.
+# RC_GRT_DB, RC_ROUTED_DB, RC_REFERENCE_DB and RC_SIGNOFF name the
+# global-routed database, the final routed database, the routed database
+# before the ECO stage and the sign-off output folder (defaults
+# build/yalu_seg/grt.odb, final.odb, route.odb, build/signoff/yalu_seg).
+# RC_REFERENCE_TSV and RC_AGREEMENT_TSV may name slack tables that an
+# earlier run wrote (reference.tsv, agreement.tsv), in place of timing the
+# extractions again. Exits with status 1 on a missed limit and when a figure
+# is missing.
+#
+# The setup slack at global route is compared with extraction of the routed
+# database that global route led to, before the ECO stage changes its
+# netlist: on r12 the ECO took the worst slack on extraction from -0.161 to
+# +0.012 ns, so comparing global route with sign-off after the ECO measured
+# the ECO, not the estimate. That extraction is sign-off's own (the same
+# rules, each corner scaled through its SPEF units), and the same timing of
+# the final database must reproduce sign-off's slack on its worst endpoints.
 
 set faults {}
 
@@ -22,8 +34,9 @@ if {[catch {
 
 source flow/lib/common.tcl
 
-set grt_db    [env_or RC_GRT_DB [stage_odb grt]]
-set routed_db [env_or RC_ROUTED_DB [stage_odb final]]
+set grt_db       [env_or RC_GRT_DB [stage_odb grt]]
+set routed_db    [env_or RC_ROUTED_DB [stage_odb final]]
+set reference_db [env_or RC_REFERENCE_DB [stage_odb route]]
 set signoff   [env_or RC_SIGNOFF $flow(build)/signoff/$design(name)]
 set rules     $env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 set folder    [report_dir rc_correlation]
@@ -34,6 +47,10 @@ set cap_limit   0.05
 set slack_limit 0.250
 set endpoints   500
 
+# The timing of an extraction here must give sign-off's slack within this
+# on its worst endpoints, or it is no stand-in for sign-off
+set agreement_limit 0.010
+
 # ============================================================================
 # Extraction on the routed block
 # ============================================================================
@@ -42,7 +59,7 @@ set endpoints   500
 # The resistors give ohm and fF, and their total capacitance counts coupling
 # as the SPEF's net totals do.
 if {[env_or RC_PART ""] eq "extract"} {
-    read_db $routed_db
+    read_db $reference_db
     set block [ord::get_db_block]
     extract_parasitics -ext_model_file $rules -max_res 0 -no_merge_via_res
 
@@ -73,7 +90,7 @@ if {[env_or RC_PART ""] eq "extract"} {
             set total_capacitance($layer) [expr {$total_capacitance($layer) + 1e-3 * [$rseg getTotalCapacitance 0]}]
         }
     }
-    if {$wires == 0} { error "$routed_db has no routed signal net" }
+    if {$wires == 0} { error "$reference_db has no routed signal net" }
 
     # Layer, wire length in um (via count for a cut layer), ohm, pF
     set handle [open $folder/extracted.tsv w]
@@ -81,14 +98,49 @@ if {[env_or RC_PART ""] eq "extract"} {
         puts $handle [join [list $layer $total_length($layer) $total_resistance($layer) $total_capacitance($layer)] \t]
     }
     close $handle
-    puts "rc_correlation: extracted $wires nets of $routed_db"
+    puts "rc_correlation: extracted $wires nets of $reference_db"
+    exit 0
+}
+
+
+# ============================================================================
+# Extracted setup slack of one routed database
+# ============================================================================
+# Runs in a session of its own. The extraction is sign-off's: the same
+# rules and settings, and each corner's capacitance and resistance scaled as
+# sign-off's SPEF units scale them (RC_C_SCALE, RC_R_SCALE).
+if {[env_or RC_PART ""] eq "timing"} {
+    read_libraries [list $corner]
+    read_db $::env(RC_TIMING_DB)
+    set ::clock_tree_built 1
+    set ::scan_ports_free  0
+    read_sdc $timing(sdc,func)
+    set_operating_conditions -analysis_type on_chip_variation
+    define_process_corner -ext_model_index 0 nominal
+    extract_parasitics -ext_model_file $rules
+    adjust_rc -res_factor $::env(RC_R_SCALE) -cc_factor $::env(RC_C_SCALE) -gndc_factor $::env(RC_C_SCALE)
+    set table $::env(RC_TIMING_OUT)
+    write_spef $table.spef
+    read_spef $table.spef
+    set count 0
+    set handle [open $table.part w]
+    foreach end [sta::find_timing_paths -path_delay max -group_path_count 10000000] {
+        if {[$end check_role] ni {setup {output setup}}} continue
+        puts $handle [join [list [sta::get_full_name [$end pin]] [format %.6f [expr {[$end slack] * 1e9}]]] \t]
+        incr count
+    }
+    close $handle
+    if {$count == 0} { error "no setup endpoint in $::env(RC_TIMING_DB)" }
+    file rename -force $table.part $table
+    file delete $table.spef
+    puts "rc_correlation: timed $count setup endpoints of $::env(RC_TIMING_DB)"
     exit 0
 }
 
 # ----------------------------------------------------------------------------
 # Inputs
 # ----------------------------------------------------------------------------
-foreach path [list $grt_db $routed_db $rules $flow(layer_rc)] {
+foreach path [list $grt_db $routed_db $reference_db $rules $flow(layer_rc)] {
     if {![file exists $path]} { error "$path is missing" }
 }
 set tables [glob -nocomplain $signoff/timing/func/${corner}_*/sta.tsv]
@@ -147,7 +199,7 @@ if {$status} {
     set reason [lindex [lsearch -all -inline [split [read $handle] \n] "FAIL*"] 0]
     close $handle
     if {$reason eq ""} { set reason "it stopped without a verdict, after an hour at most" }
-    error "extraction of $routed_db failed: [regsub {^FAIL +} $reason {}] (see $folder/extract.log)"
+    error "extraction of $reference_db failed: [regsub {^FAIL +} $reason {}] (see $folder/extract.log)"
 }
 
 set handle [open $folder/extracted.tsv]
@@ -182,7 +234,72 @@ close $handle
 if {[llength $signoff_slack] < $endpoints} {
     error "$signoff_table holds [llength $signoff_slack] setup endpoints, fewer than $endpoints"
 }
-set worst [lrange [lsort -real -index 1 $signoff_slack] 0 [expr {$endpoints - 1}]]
+set signoff_worst_list [lrange [lsort -real -index 1 $signoff_slack] 0 [expr {$endpoints - 1}]]
+
+# ----------------------------------------------------------------------------
+# Extracted setup slack before and after the ECO
+# ----------------------------------------------------------------------------
+# Times the extraction of a database in a session of its own, and returns
+# its slack table
+proc timed_extraction {database table} {
+    set ::env(RC_PART)       timing
+    set ::env(RC_TIMING_DB)  $database
+    set ::env(RC_TIMING_OUT) $table
+    set ::env(RC_C_SCALE)    $::c_scale($::corner)
+    set ::env(RC_R_SCALE)    $::r_scale($::corner)
+    file delete $table
+    set log [file rootname $table].log
+    set status [catch {exec timeout 3600 openroad -no_init -no_splash -threads [env_or THREADS 4] -exit \
+                           [info script] >& $log}]
+    unset ::env(RC_PART) ::env(RC_TIMING_DB) ::env(RC_TIMING_OUT) ::env(RC_C_SCALE) ::env(RC_R_SCALE)
+    if {$status || ![file exists $table]} {
+        error "timing the extraction of $database failed, after an hour at most (see $log)"
+    }
+    return $table
+}
+
+# Endpoint and slack (ns) a line
+proc read_slack_table {table} {
+    set slack {}
+    set handle [open $table]
+    foreach line [split [string trim [read $handle]] \n] {
+        lassign [split $line \t] endpoint value
+        if {![string is double -strict $value]} { error "cannot read the slack in $table: $line" }
+        dict set slack $endpoint $value
+    }
+    close $handle
+    if {[dict size $slack] < $::endpoints} {
+        error "$table holds [dict size $slack] setup endpoints, fewer than $::endpoints"
+    }
+    return $slack
+}
+
+set reference_table [env_or RC_REFERENCE_TSV ""]
+if {$reference_table eq ""} { set reference_table [timed_extraction $reference_db $folder/reference.tsv] }
+set reference_slack [read_slack_table $reference_table]
+set agreement_table [env_or RC_AGREEMENT_TSV ""]
+if {$agreement_table eq ""} { set agreement_table [timed_extraction $routed_db $folder/agreement.tsv] }
+set agreement_slack [read_slack_table $agreement_table]
+
+# The same timing on the final database against sign-off's slack
+set agreement {}
+foreach item $signoff_worst_list {
+    lassign $item endpoint slack
+    if {![dict exists $agreement_slack $endpoint]} {
+        error "sign-off endpoint $endpoint has no setup path in $agreement_table"
+    }
+    lappend agreement [expr {abs([dict get $agreement_slack $endpoint] - $slack)}]
+}
+set agreement_largest [tcl::mathfunc::max {*}$agreement]
+set agreement_mean    [expr {[tcl::mathop::+ {*}$agreement] / [llength $agreement]}]
+if {$agreement_largest > $agreement_limit} {
+    fault [format "timing of the final database's extraction differs from sign-off by up to %.3f ns on its %d worst endpoints, limit %.3f ns" \
+               $agreement_largest $endpoints $agreement_limit]
+}
+
+set worst {}
+dict for {endpoint slack} $reference_slack { lappend worst [list $endpoint $slack] }
+set worst [lrange [lsort -real -index 1 $worst] 0 [expr {$endpoints - 1}]]
 
 # ============================================================================
 # Global route
@@ -331,7 +448,7 @@ if {abs($spef_difference) > 1.0} {
 }
 
 # ----------------------------------------------------------------------------
-# Setup slack of the worst sign-off endpoints
+# Setup slack of the worst endpoints before the ECO
 # ----------------------------------------------------------------------------
 set grt_slack {}
 foreach end [sta::find_timing_paths -path_delay max -group_path_count 10000000] {
@@ -354,30 +471,49 @@ foreach item $worst {
     lappend differences [list [expr {abs($difference)}] $endpoint $slack $estimate $difference]
 }
 if {[llength $missing]} {
-    error "[llength $missing] sign-off endpoints have no setup path at global route, first [lindex $missing 0]"
+    error "[llength $missing] endpoints of the reference have no setup path at global route, first [lindex $missing 0]"
 }
 set differences [lsort -real -decreasing -index 0 $differences]
 set largest [lindex $differences 0 0]
 set mean [expr {[tcl::mathop::+ {*}[lmap item $differences { lindex $item 4 }]] / [llength $differences]}]
-set signoff_worst [lindex $worst 0 1]
+set reference_worst [lindex $worst 0 1]
 set grt_worst [tcl::mathfunc::min {*}[lmap item $differences { lindex $item 3 }]]
 if {$outside} {
-    fault [format "%d of the %d worst setup endpoints differ from sign-off by more than %.2f ns (largest %.3f ns)" \
+    fault [format "%d of the %d worst setup endpoints before the ECO differ from extraction by more than %.2f ns (largest %.3f ns)" \
                $outside $endpoints $slack_limit $largest]
 }
 
 # ============================================================================
 # Layer RC file
 # ============================================================================
-# Wires take R and C per micron and vias R per via from the extraction.
-# Metal1 carries no signal route, so it keeps the technology LEF's values.
+# Wires take R and C per micron of global route and vias R per via from the
+# extraction: a layer's extracted R and C are divided by the length that the
+# estimate on global routes gives it, so that the estimate gives each
+# layer's extracted total. In r12 the detailed router ran 6.1% longer than
+# the global routes on TopMetal1 and 4.0% on Metal3, and 1.8% and 2.1%
+# shorter on Metal4 and Metal5, so a table per routed micron read
+# TopMetal1 12.3% short. The ratios are the same in the next run only if
+# this table is stable, which the stability rows below show. Metal1 carries
+# no signal route, so it keeps the technology LEF's values.
 # Each corner that sign-off scales gets the scaled wire RC of its own, in
 # sessions that define that corner. The estimates before global routing
 # weight each layer by the length that global routing gives it, separately
 # for signal and clock nets.
 proc extracted_rc {layer} {
     lassign [extracted $layer] length resistance capacitance
-    return [list [expr {$resistance / $length / 1000.0}] [expr {$capacitance / $length}]]
+    set microns [estimated_length $layer]
+    return [list [expr {$resistance / $microns / 1000.0}] [expr {$capacitance / $microns}]]
+}
+
+# Wire length that the estimate on global routes gives a layer: the route
+# segments, and on the lowest layer the pin access wires, which the new
+# table sets to the routed length less the segments
+proc estimated_length {layer} {
+    if {$layer eq [lindex $::judged 0]} { return [lindex [extracted $layer] 0] }
+    if {![info exists ::wire_length($layer)] || $::wire_length($layer) <= 0} {
+        error "$layer carries extracted wire and no global route"
+    }
+    return [ord::dbu_to_microns $::wire_length($layer)]
 }
 
 set source_run    [env_or RC_RUN "an unnamed run"]
@@ -411,7 +547,8 @@ puts $rc "# layer_rc.tcl"
 puts $rc "# Layer RC extracted on the routed Yalu-SEG block"
 puts $rc "# ============================================================================"
 puts $rc "# Generated by flow/reports/rc_correlation.tcl from $source_run (commit"
-puts $rc "# $source_commit), [file tail $routed_db] extracted with [file tail $rules]."
+puts $rc "# $source_commit), [file tail $reference_db] extracted with [file tail $rules], per micron"
+puts $rc "# of the global routes of [file tail $grt_db]."
 puts $rc "# Regenerate with make layer-rc; do not edit by hand."
 puts $rc ""
 puts $rc "# Wires (kohm/um, pF/um)"
@@ -484,7 +621,7 @@ set total_difference [format %+.1f [expr {100.0 * ($total_estimate - $total_extr
 
 set report [open $folder/rc_correlation.rpt w]
 foreach channel [list stdout $report] {
-    puts $channel "RC correlation of $grt_db against $routed_db and $signoff_table"
+    puts $channel "RC correlation of $grt_db against $routed_db, $reference_db and $signoff_table"
     puts $channel [format "Extraction at the %s corner: nominal capacitance times %.3f, as sign-off scales it" \
                        $corner $c_scale($corner)]
     puts $channel ""
@@ -503,13 +640,15 @@ foreach channel [list stdout $report] {
     puts $channel [format "%-10s %12s %10s %12s %11s %11.2f %9s  %s" SPEF "" "" "" "" $spef_total \
                        [format %+.1f $spef_difference] "sign-off's nets, against the extraction"]
     puts $channel ""
-    puts $channel [format "%-46s %9s" "Setup endpoints at the $corner corner" Value]
-    puts $channel [format "%-46s %9d" "Worst endpoints at sign-off compared" [llength $differences]]
-    puts $channel [format "%-46s %9.3f" "Worst slack at sign-off (ns)" $signoff_worst]
-    puts $channel [format "%-46s %9.3f" "Worst of them at global route (ns)" $grt_worst]
-    puts $channel [format "%-46s %+9.3f" "Mean difference, global route less sign-off (ns)" $mean]
-    puts $channel [format "%-46s %9.3f" "Largest difference (ns)" $largest]
-    puts $channel [format "%-46s %9d" "Beyond [format %.2f $slack_limit] ns" $outside]
+    puts $channel [format "%-52s %9s" "Setup endpoints at the $corner corner" Value]
+    puts $channel [format "%-52s %9d" "Worst endpoints before the ECO compared" [llength $differences]]
+    puts $channel [format "%-52s %9.3f" "Worst slack on extraction before the ECO (ns)" $reference_worst]
+    puts $channel [format "%-52s %9.3f" "Worst of them at global route (ns)" $grt_worst]
+    puts $channel [format "%-52s %+9.3f" "Mean difference, global route less extraction (ns)" $mean]
+    puts $channel [format "%-52s %9.3f" "Largest difference (ns)" $largest]
+    puts $channel [format "%-52s %9d" "Beyond [format %.2f $slack_limit] ns" $outside]
+    puts $channel [format "%-52s %9.3f" "Final database: mean |extraction - sign-off| (ns)" $agreement_mean]
+    puts $channel [format "%-52s %9.3f" "Final database: largest |extraction - sign-off| (ns)" $agreement_largest]
     puts $channel ""
     puts $channel "Nominal wire capacitance (pF/um), the flow's table against this extraction"
     puts $channel [format "%-10s %12s %12s %9s" Layer "Flow table" Extracted "Diff (%)"]
@@ -519,7 +658,7 @@ foreach channel [list stdout $report] {
     }
 }
 puts $report ""
-puts $report [format "%-64s %10s %10s %10s" "Endpoint, largest differences first" "Sign-off" "GRT" "Diff"]
+puts $report [format "%-64s %10s %10s %10s" "Endpoint, largest differences first" "Extracted" "GRT" "Diff"]
 foreach item [lrange $differences 0 19] {
     lassign $item - endpoint slack estimate difference
     puts $report [format "%-64s %10.3f %10.3f %+10.3f" $endpoint $slack $estimate $difference]
@@ -541,12 +680,12 @@ foreach row $rows {
 puts $record [format "%-10s  %10.2f  %10.2f  %9s" Total $total_estimate $total_extracted $total_difference]
 puts $record "==========  ==========  ==========  =========  ==========="
 puts $record ""
-puts $record "Setup slack of the $endpoints worst endpoints at sign-off is compared at the $corner corner."
+puts $record [format "Setup slack of the %d worst endpoints on extraction of the routed database before the ECO is compared at the %s corner. The same timing of the final database's extraction differs from sign-off by %.3f ns at most on sign-off's %d worst endpoints." $endpoints $corner $agreement_largest $endpoints]
 puts $record ""
 puts $record "============================================  ========"
 puts $record "Figure                                        Value"
 puts $record "============================================  ========"
-puts $record [format "%-44s  %8.3f" "Worst slack at sign-off (ns)" $signoff_worst]
+puts $record [format "%-44s  %8.3f" "Worst slack on extraction (ns)" $reference_worst]
 puts $record [format "%-44s  %8.3f" "Worst of them at global route (ns)" $grt_worst]
 puts $record [format "%-44s  %+8.3f" "Mean difference (ns)" $mean]
 puts $record [format "%-44s  %8.3f" "Largest difference (ns)" $largest]
