@@ -92,10 +92,33 @@ puts "clock: [dict size $record_registers] record port registers on a branch of 
 # A gate whose registers spread over much of the core gets a subtree several
 # stages deeper than its neighbours, and the tree builder matches only the
 # gate outputs. Such a gate is copied, and its registers are split by
-# position among the copies, halving a group along its longer side until it
-# spans at most the gate span. Each copy shares the clock, enable and test
-# enable of the original.
-proc sink_groups {sinks span limit} {
+# position among the copies. A group is first cut at the widest empty
+# stretch between its registers along either axis, where that is wider than
+# the gate gap: in r12 one group held registers on both sides of the
+# attribute macro row, and its subtree crossed the row with 500 um leaves
+# (190 ps of clock slew). A group is then halved along its longer side
+# until it spans at most the gate span. Each copy shares the clock, enable
+# and test enable of the original.
+proc widest_gap {sinks} {
+    set best {0 0 0}
+    foreach axis {1 2} {
+        set ordered [lsort -integer -index $axis $sinks]
+        for {set i 1} {$i < [llength $ordered]} {incr i} {
+            set gap [expr {[lindex $ordered $i $axis] - [lindex $ordered [expr {$i - 1}] $axis]}]
+            if {$gap > [lindex $best 0]} { set best [list $gap $axis $i] }
+        }
+    }
+    return $best
+}
+
+proc sink_groups {sinks span limit gap} {
+    if {[llength $sinks] < 2} { return [list $sinks] }
+    lassign [widest_gap $sinks] widest axis cut
+    if {$widest > $gap} {
+        set ordered [lsort -integer -index $axis $sinks]
+        return [concat [sink_groups [lrange $ordered 0 [expr {$cut - 1}]] $span $limit $gap] \
+                       [sink_groups [lrange $ordered $cut end] $span $limit $gap]]
+    }
     set xs [lmap sink $sinks { lindex $sink 1 }]
     set ys [lmap sink $sinks { lindex $sink 2 }]
     set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
@@ -103,11 +126,12 @@ proc sink_groups {sinks span limit} {
     if {max($width, $height) <= $span || [llength $sinks] < 2 * $limit} { return [list $sinks] }
     set ordered [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
     set half [expr {[llength $ordered] / 2}]
-    return [concat [sink_groups [lrange $ordered 0 [expr {$half - 1}]] $span $limit] \
-                   [sink_groups [lrange $ordered $half end] $span $limit]]
+    return [concat [sink_groups [lrange $ordered 0 [expr {$half - 1}]] $span $limit $gap] \
+                   [sink_groups [lrange $ordered $half end] $span $limit $gap]]
 }
 
 set gate_span   [$block micronsToDbu $cts(gate_span)]
+set gate_gap    [$block micronsToDbu $cts(gate_gap)]
 set gate_master [$db findMaster $design(clock_gate)]
 set gate_copies 0
 foreach gate [$block getInsts] {
@@ -118,7 +142,7 @@ foreach gate [$block getInsts] {
     foreach iterm [$output getITerms] {
         if {[$iterm isInputSignal]} { lappend sinks [list $iterm {*}[lrange [$iterm getAvgXY] 1 2]] }
     }
-    set groups [sink_groups $sinks $gate_span $cts(cluster_size)]
+    set groups [sink_groups $sinks $gate_span $cts(cluster_size) $gate_gap]
     if {[llength $groups] < 2} continue
 
     # The original keeps the first group, and each other group gets a copy
@@ -150,7 +174,7 @@ foreach gate [$block getInsts] {
         incr index
     }
 }
-puts "clock: $gate_copies clock gate copies for registers spread wider than $cts(gate_span) um"
+puts "clock: $gate_copies clock gate copies for registers spread wider than $cts(gate_span) um or apart by more than $cts(gate_gap) um"
 detailed_placement
 
 # ----------------------------------------------------------------------------
@@ -273,7 +297,8 @@ detailed_placement
 # ----------------------------------------------------------------------------
 # Leaves of small gated subtrees ran up to 700 um to their registers, which
 # gave 369 ps of clock slew at the typical corner (r11). On a net that
-# drives a register farther than the reach, the far loads are grouped by
+# drives a register or a clock gate farther than the reach (r12 left gate
+# copies' clock pins at 426 ps), the far loads are grouped by
 # position, and each group gets a repeater within three quarters of a reach
 # of every member, which leaves room for legalization. Trunk nets keep their
 # length, because repeaters there only delay the far branches.
@@ -294,9 +319,13 @@ proc far_groups {loads reach} {
 }
 
 # A repeater set on a macro would be legalized far from its loads, so it
-# slides along its line towards them until it is clear of every macro. A
-# net that crosses a macro keeps the crossing without a repeater, because
-# the macro rows are taller than the reach.
+# slides towards the driver until it is clear of every macro, along the
+# straight line or along either staircase of the same Manhattan length
+# (first along x, or first along y). The staircases find a site round the
+# corner of a macro that the straight line crosses (r12: a gated leaf ran
+# 496 um round the corner of the attribute macro row, 190 ps of clock slew).
+# A net whose far loads lie behind a macro on every path keeps the crossing
+# without a repeater, because the macro rows are taller than the reach.
 set ::macro_boxes {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -306,19 +335,37 @@ foreach inst [$block getInsts] {
                               [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
 }
 
+proc on_path {x y driver_x driver_y part path} {
+    set dx [expr {$driver_x - $x}]
+    set dy [expr {$driver_y - $y}]
+    if {$path eq "line"} {
+        return [list [expr {round($x + $dx * $part)}] [expr {round($y + $dy * $part)}]]
+    }
+    set travel [expr {$part * (abs($dx) + abs($dy))}]
+    set sx [expr {$dx < 0 ? -1 : 1}]
+    set sy [expr {$dy < 0 ? -1 : 1}]
+    if {$path eq "x"} {
+        if {$travel <= abs($dx)} { return [list [expr {round($x + $sx * $travel)}] $y] }
+        return [list $driver_x [expr {round($y + $sy * ($travel - abs($dx)))}]]
+    }
+    if {$travel <= abs($dy)} { return [list $x [expr {round($y + $sy * $travel)}]] }
+    return [list [expr {round($x + $sx * ($travel - abs($dy)))}] $driver_y]
+}
+
 proc clear_of_macros {x y driver_x driver_y share} {
     for {set step 0} {$step <= 20} {incr step} {
         set part [expr {$share * (1.0 - $step / 20.0)}]
-        set px [expr {round($x + ($driver_x - $x) * $part)}]
-        set py [expr {round($y + ($driver_y - $y) * $part)}]
-        set clear 1
-        foreach box $::macro_boxes {
-            lassign $box x0 y0 x1 y1
-            if {$px > $x0 && $px < $x1 && $py > $y0 && $py < $y1} { set clear 0; break }
+        foreach path {line x y} {
+            lassign [on_path $x $y $driver_x $driver_y $part $path] px py
+            set clear 1
+            foreach box $::macro_boxes {
+                lassign $box x0 y0 x1 y1
+                if {$px > $x0 && $px < $x1 && $py > $y0 && $py < $y1} { set clear 0; break }
+            }
+            if {$clear} { return [list $px $py] }
         }
-        if {$clear} { return [list $px $py] }
     }
-    return [list $px $py]
+    return [list $x $y]
 }
 
 set reach     [$block micronsToDbu $cts(clock_reach)]
@@ -337,18 +384,16 @@ for {set round 1} {$round <= 20} {incr round} {
         lassign $driver driver_x driver_y
 
         set far {}
-        set far_registers 0
+        set far_sinks 0
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             lassign [$iterm getAvgXY] found x y
             set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
             if {$distance <= $reach} continue
             lappend far [list $x $y $distance $iterm]
-            if {[[$iterm getMTerm] getName] eq "CLK" && [[[$iterm getInst] getMaster] getName] ne $design(clock_gate)} {
-                incr far_registers
-            }
+            if {[[$iterm getMTerm] getName] eq "CLK"} { incr far_sinks }
         }
-        if {!$far_registers} continue
+        if {!$far_sinks} continue
 
         foreach group [far_groups [lsort -integer -decreasing -index 2 $far] $reach] {
             set x [average [lmap load $group { lindex $load 0 }]]

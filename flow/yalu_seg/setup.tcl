@@ -76,7 +76,8 @@ set cts(cluster_size)      8
 set cts(cluster_diameter)  50.0
 set cts(buffer_distance)   200.0
 set cts(gate_span)         500.0
-set cts(clock_reach)       300.0
+set cts(gate_gap)          150.0
+set cts(clock_reach)       200.0
 
 # ----------------------------------------------------------------------------
 # Routing
