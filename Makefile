@@ -188,10 +188,14 @@ layer-rc:
 	test -s $(BLOCK)/reports/rc_correlation/layer_rc.tcl
 	cp $(BLOCK)/reports/rc_correlation/layer_rc.tcl flow/yalu_seg/layer_rc.tcl
 
-# Layer RC and setup slack at global route against sign-off's
+# Layer RC and setup slack at global route against extraction, then the
+# failure test, which runs whatever the correlation's verdict (it stopped
+# after the first command's failure until r13, and went unseen)
 rc-correlation:
-	THREADS=$(THREADS) timeout 7200 openroad -no_init -no_splash -exit flow/reports/rc_correlation.tcl
-	THREADS=$(THREADS) timeout 14400 openroad -no_init -no_splash -exit tests/rc_correlation_fails.tcl
+	status=0; \
+	THREADS=$(THREADS) timeout 7200 openroad -no_init -no_splash -exit flow/reports/rc_correlation.tcl || status=1; \
+	THREADS=$(THREADS) timeout 14400 openroad -no_init -no_splash -exit tests/rc_correlation_fails.tcl || status=1; \
+	exit $$status
 
 # Tables of the integration notes from the final database
 INTEGRATION_RUN ?=

@@ -55,7 +55,7 @@ file copy -force $passed/agreement.tsv $folder/agreement.tsv
 set handle [open $flow(layer_rc)]
 set scaled [open $folder/layer_rc.tcl w]
 foreach line [split [read $handle] \n] {
-    if {[regexp {^(set_layer_rc -layer +\S+ +-resistance +\S+ +-capacitance +)(\S+)(.*)$} $line -> head value tail]} {
+    if {[regexp {^(\s*set_layer_rc +(?:-corner +\S+ +)?-layer +\S+ +-resistance +\S+ +-capacitance +)(\S+)(.*)$} $line -> head value tail]} {
         set line "$head[format %.5e [expr {2.0 * $value}]]$tail"
     }
     puts $scaled $line
