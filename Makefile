@@ -166,7 +166,7 @@ CLOCK_SPEF   ?=
 clock-report:
 	CLOCK_DB=$(CLOCK_DB) CLOCK_CORNER=$(CLOCK_CORNER) CLOCK_SPEF=$(CLOCK_SPEF) timeout 3600 \
 	    openroad -no_init -no_splash -threads 2 -exit flow/reports/clock_report.tcl
-	CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) timeout 3600 \
+	CLOCK_DB=$(CLOCK_DB) CLOCK_CORNER=$(CLOCK_CORNER) CLOCK_SPEF=$(CLOCK_SPEF) timeout 3600 \
 	    openroad -no_init -no_splash -threads 2 -exit tests/clock_report_fails.tcl
 
 # Timed paths from the core reset synchronizer to the map SRAM pins

@@ -8,11 +8,14 @@
 #   openroad -no_init -exit tests/clock_report_fails.tcl
 # CLOCK_DB names the database (default build/yalu_seg/cts.odb) and
 # CLOCK_REPORTS the folder that holds the faulty copies and their reports.
+# The work folder is named after CLOCK_CORNER, the corner of the report run
+# that calls the test, so that runs for two corners side by side do not
+# share it; the faulty copies are timed at the corner each case names.
 
 source flow/lib/common.tcl
 
 set source_db [env_or CLOCK_DB [stage_odb cts]]
-set folder    [env_or CLOCK_REPORTS $flow(block)]/clock_report_fails
+set folder    [env_or CLOCK_REPORTS $flow(block)]/clock_report_fails_[env_or CLOCK_CORNER slow]
 file mkdir $folder
 
 # Runs the report on one database, and returns its status and FAIL lines.
