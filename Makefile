@@ -136,7 +136,7 @@ gpl: $(BLOCK)/gpl.odb
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
-.PHONY: check-floorplan cases ci signoff scan-sim four-state clock-report reset-paths rc-correlation layer-rc integration-tables
+.PHONY: check-floorplan cases ci signoff scan-sim four-state clock-report reset-paths rc-correlation layer-rc integration-tables port-paths
 
 CHECK_DB ?= $(BLOCK)/gpl.odb
 
@@ -197,6 +197,13 @@ rc-correlation:
 	THREADS=$(THREADS) timeout 14400 openroad -no_init -no_splash -exit tests/rc_correlation_fails.tcl || status=1; \
 	exit $$status
 
+# Worst port paths of the integration notes from sign-off's endpoint slacks
+port-paths:
+	status=0; \
+	FLOW_BUILD=$(BUILD) python3 flow/reports/port_paths.py $(BUILD)/signoff/$(DESIGN) --out $(BLOCK)/reports/port_paths.rst || status=1; \
+	FLOW_BUILD=$(BUILD) tests/port_paths_fails.sh $(BUILD)/signoff/$(DESIGN) || status=1; \
+	exit $$status
+
 # Tables of the integration notes from the final database
 INTEGRATION_RUN ?=
 
@@ -228,6 +235,7 @@ signoff:
 	$(MAKE) clock-report CLOCK_DB=$(BLOCK)/final.odb CLOCK_SPEF=$(BUILD)/signoff/$(DESIGN) CLOCK_CORNER=typical || status=1; \
 	$(MAKE) reset-paths RESET_DB=$(BLOCK)/final.odb || status=1; \
 	$(MAKE) rc-correlation || status=1; \
+	$(MAKE) port-paths || status=1; \
 	exit $$status
 
 clean-block:
