@@ -136,7 +136,7 @@ gpl: $(BLOCK)/gpl.odb
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
-.PHONY: check-floorplan cases ci signoff scan-sim four-state clock-report reset-paths rc-correlation layer-rc integration-tables port-paths
+.PHONY: check-floorplan cases ci signoff scan-sim four-state clock-report reset-paths rc-correlation layer-rc integration-tables port-paths power-parts
 
 CHECK_DB ?= $(BLOCK)/gpl.odb
 
@@ -204,6 +204,13 @@ port-paths:
 	FLOW_BUILD=$(BUILD) tests/port_paths_fails.sh $(BUILD)/signoff/$(DESIGN) || status=1; \
 	exit $$status
 
+# Power by part for the integration notes from sign-off's instance power
+power-parts:
+	status=0; \
+	FLOW_BUILD=$(BUILD) python3 flow/reports/power_parts.py $(BUILD)/signoff/$(DESIGN) --out $(BLOCK)/reports/power_parts.rst || status=1; \
+	FLOW_BUILD=$(BUILD) tests/power_parts_fails.sh $(BUILD)/signoff/$(DESIGN) || status=1; \
+	exit $$status
+
 # Tables of the integration notes from the final database
 INTEGRATION_RUN ?=
 
@@ -236,6 +243,7 @@ signoff:
 	$(MAKE) reset-paths RESET_DB=$(BLOCK)/final.odb || status=1; \
 	$(MAKE) rc-correlation || status=1; \
 	$(MAKE) port-paths || status=1; \
+	$(MAKE) power-parts || status=1; \
 	exit $$status
 
 clean-block:
