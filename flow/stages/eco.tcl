@@ -112,12 +112,14 @@ proc hold_slack {} {
 # side by side left Metal1 pin shapes closer than the spacing rule, which no
 # routing iteration could clear (two markers between _05516_ and
 # u_equiv.allocated_next[54] in every attempt of run r11).
-proc legalize_changed {block before padding} {
+proc legalize_changed {block before padding {released {}}} {
     set moving {}
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] ne "PLACED"} continue
         set name [$inst getName]
-        if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+        if {$name in $released} {
+            lappend moving $name
+        } elseif {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
             $inst setPlacementStatus LOCKED
         } else {
             lappend moving $name
@@ -134,6 +136,31 @@ proc legalize_changed {block before padding} {
         if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
     }
     return $moving
+}
+
+# The pin registers stand FIXED at their pins, and the repair on global
+# routes can size one up in place, over its neighbour, where legalization
+# cannot move it (r13: u_rec_fifo.hold_record[33] to sdfrbpq_2). The route
+# stage hands such overlaps on, and the first round legalizes the cells of
+# each overlapping pair with the changed cells and fixes them again.
+proc fixed_overlaps {block} {
+    set rows {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "FIRM" || [[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$inst getName]]
+    }
+    set names {}
+    dict for {row cells} $rows {
+        set previous {}
+        foreach cell [lsort -integer -index 0 $cells] {
+            if {[llength $previous] && [lindex $cell 0] < [lindex $previous 1]} {
+                lappend names [lindex $previous 2] [lindex $cell 2]
+            }
+            if {![llength $previous] || [lindex $cell 1] > [lindex $previous 1]} { set previous $cell }
+        }
+    }
+    return [lsort -unique $names]
 }
 
 # The router writes its markers every five iterations. A routing attempt
@@ -235,7 +262,10 @@ for {set round 1} {$round <= 2} {incr round} {
     set antennas    [check_antennas -report_file $folder/antenna_before.rpt]
     puts [format "eco: round %d, setup %.3f ns, hold %.3f ns, %d pins over capacitance, %d antenna nets on extraction" \
               $round $setup_worst $hold_worst $capacitance $antennas]
-    if {$setup_worst >= $route(margin) && $hold_worst >= 0.0 && $capacitance == 0 && $antennas == 0} {
+    set overlaps    [fixed_overlaps $block]
+    if {[llength $overlaps]} { puts "eco: round $round, fixed cells overlap: [join $overlaps {, }]" }
+    if {$setup_worst >= $route(margin) && $hold_worst >= 0.0 && $capacitance == 0 && $antennas == 0
+        && ![llength $overlaps]} {
         global_route -end_incremental
         break
     }
@@ -252,7 +282,9 @@ for {set round 1} {$round <= 2} {incr round} {
         repair_holding_nets [list repair_timing -hold -hold_margin 0.03 -setup_margin $route(margin)]
     }
     puts [format "eco: round %d, setup %.3f ns after the repair, before routing" $round [setup_slack]]
-    legalize_changed $block $before 1
+    foreach name $overlaps { [$block findInst $name] setPlacementStatus PLACED }
+    legalize_changed $block $before 1 $overlaps
+    foreach name $overlaps { [$block findInst $name] setPlacementStatus FIRM }
 
     # The new cells sit where fill was, under wires of other nets that can
     # block their pins. The nets of every cell within a few microns of a

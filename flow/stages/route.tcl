@@ -151,9 +151,16 @@ if {$antenna_nets} {
 # ----------------------------------------------------------------------------
 # Fill
 # ----------------------------------------------------------------------------
-# Fill cells only, because decap placed after routing breaks spacing to wires
+# Fill cells only, because decap placed after routing breaks spacing to wires.
+# A pin register that the repair on global routes sized up in place can
+# overlap its fixed neighbour (r13), and only the ECO stage, which routes
+# moved cells again, can legalize it, so with the ECO stage on a failed
+# placement check is left to it, and its own check must pass.
 filler_placement $tech(fill_cells)
-check_placement -verbose -report_file_name $folder/check_placement.rpt
+if {[catch {check_placement -verbose -report_file_name $folder/check_placement.rpt} message]} {
+    if {!$eco_on} { error $message }
+    puts "route: placement check failed ($message), left for the ECO stage"
+}
 global_connect
 check_layout route
 
