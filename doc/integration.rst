@@ -22,15 +22,16 @@ stage), and from its sign-off run. That block is not signed off, and what
 still misses is listed in section 9. The tables of the outline, the
 signal pins, the supply straps and pins, the clock insertion delay and the
 scan chains were written by ``flow/reports/integration_tables.tcl`` from the
-final database of run r12 (sha256 c9144d00...4623) and are pasted here
-unchanged. The worst port paths of section 5 are still those of run r11,
-read from its sign-off endpoint slacks, and were not taken again for r12,
-whose sign-off met every port path. They are written again for a later run with the following
-command, from the repository root:
+final database of run r12 (sha256 c9144d00...4623), and the worst port
+paths and the power by part by ``flow/reports/port_paths.py`` and
+``flow/reports/power_parts.py`` from its sign-off folder. They are pasted
+here unchanged and are written again for a later run with the following
+commands, from the repository root:
 
 ::
 
    make integration-tables INTEGRATION_RUN=rNN
+   make port-paths power-parts
 
 A figure marked as an estimate rests on the typical corner alone or on an
 abstract view.
@@ -186,22 +187,25 @@ VSS     3% (36 mV)    0.866 mV (0.072%)    ``clkbuf_6_40__f_clk_regs``
                                            (1290.00, 593.85)
 ======  ============  ===================  ===============================
 
-The power of run r11 is listed below (run r12 gives 36.7 mW in all, whose
-parts were not taken), from the testbench's workload run at
-115 MHz with the typical corner (1.20 V, 25 C) and the typical SRAM views.
-The figures are estimates. The activity comes from a simulation without cell
-delays, so glitch power is left out. The mean supply current is about 30.0 mA.
+The power of run r12 is listed below by part, from sign-off's power of
+each instance in the testbench's workload run at 115 MHz with the typical
+corner (1.20 V, 25 C) and the typical SRAM views. It was written by
+``make power-parts``, whose parts sum to sign-off's total. The figures are
+estimates. The activity comes from a simulation without cell delays, so
+glitch power is left out. The mean supply current is about 30.6 mA. The
+clock network counts the tree buffers and the clock gates, and the
+registers count their own clock pins.
 
-=========================  ==========
-Part                       Power (mW)
-=========================  ==========
-Clock network              14.08
-Registers                  14.70
-Combinational logic        0.78
-SRAM macros                6.43
-Total                      35.98
-Of which leakage           0.014
-=========================  ==========
+===================  ==========
+Part                 Power (mW)
+===================  ==========
+Clock network        14.82
+Registers            14.70
+Combinational logic  0.78
+SRAM macros          6.43
+Total                36.73
+Of which leakage     0.014
+===================  ==========
 
 4. Clocks
 =========
@@ -287,25 +291,31 @@ shift  ``rst_n``, ``presetn``          At most 40.0 ns from the pin, no hold che
 shift  ``scan_en``, ``scan_mode``      Held at 1
 =====  ==============================  =============================================
 
-The worst port paths of run r11 at sign-off are listed below, from the
-endpoint slacks of every corner. Every port path is met. A dash marks a
-corner at which another port path of the same check was the worst.
+The worst port paths of run r12 at sign-off are listed below, from the
+endpoint slacks of every corner, as written by ``make port-paths``. Every
+port path is met. Where another path of the same check is the worst at
+some corner, it has a row of its own, with a dash at the corners where it
+is not the worst, and an output path names the other corner's port in
+parentheses. The figures are endpoint slacks, so a port path to an
+endpoint whose worst path starts at a register is not listed.
 
-===================  ====================================  ========  =========  ========
-Check                Worst port path                       Slow      Typical    Fast
-                                                           (ns)      (ns)       (ns)
-===================  ====================================  ========  =========  ========
-func output setup    ``pix_ready``                         +1.583    +2.086     +2.357
-func output hold     ``rec_tdata[12]`` (fast               +0.335    +0.197     +0.108
-                     ``rec_tdata[17]``)
-func input setup     ``rec_tready`` to the gate of         +0.671    -          -
-                     ``u_rec_fifo.u_hold_gate``
-func input setup     ``pix_data[3]`` to its port register  -         +1.884     +2.200
-func input hold      ``apb_paddr[3]`` (fast                +0.478    +0.252     +0.119
-                     ``rec_tready``)
-shift input hold     ``scan_in[4]`` to the head of         +0.499    +0.285     +0.159
-                     chain 4
-===================  ====================================  ========  =========  ========
+====================  ========================================================  =======  =======  =======
+Check                 Worst port path                                           Slow     Typical  Fast
+                                                                                (ns)     (ns)     (ns)
+====================  ========================================================  =======  =======  =======
+func output setup     ``pix_ready``                                             +1.468   +2.015   +2.309
+func output hold      ``apb_pslverr``                                           +0.413   +0.219   +0.127
+func input setup      ``rec_tready`` to the gate of ``u_rec_fifo.u_hold_gate``  +1.333   -        -
+func input setup      ``pix_data[16]`` to ``u_pix_in.port_data[16]``            -        +1.944   +2.240
+func input hold       ``apb_paddr[3]`` to ``u_cdc.cmd_kind[3]``                 +0.406   +0.220   +0.117
+func input recovery   ``presetn`` to ``u_pclk_reset.second_stage``              +20.480  +20.210  +20.060
+shift output setup    ``scan_out[2]``                                           +28.032  +28.667  +29.031
+shift output hold     ``apb_pslverr``                                           +0.413   +0.219   +0.127
+shift input setup     ``apb_paddr[10]`` to the gate of ``u_apb.u_rdata_gate``   +21.853  +25.063  +26.897
+shift input hold      ``scan_in[4]`` to ``u_emit.record[42]``                   +0.244   +0.151   +0.085
+shift input recovery  ``rst_n`` to ``u_equiv.touched_finished[2]``              +37.336  +38.252  -
+shift input recovery  ``rst_n`` to ``u_equiv.root_of[176]``                     -        -        +38.784
+====================  ========================================================  =======  =======  =======
 
 6. Resets and test mode
 =======================

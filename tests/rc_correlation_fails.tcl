@@ -22,6 +22,7 @@ file mkdir $folder
 # Runs the correlation with the given environment, and returns its status
 # and FAIL lines
 proc run_correlation {settings} {
+    lappend settings RC_REPORTS $::folder/reports
     set assignments [lmap {name value} $settings { string cat $name = $value }]
     set status [catch {exec env {*}$assignments openroad -no_init -no_splash -exit \
                            flow/reports/rc_correlation.tcl 2>@1} output]

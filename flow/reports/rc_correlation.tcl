@@ -10,10 +10,11 @@
 # global-routed database, the final routed database, the routed database
 # before the ECO stage and the sign-off output folder (defaults
 # build/yalu_seg/grt.odb, final.odb, route.odb, build/signoff/yalu_seg).
-# RC_REFERENCE_TSV and RC_AGREEMENT_TSV may name slack tables that an
-# earlier run wrote (reference.tsv, agreement.tsv), in place of timing the
-# extractions again. Exits with status 1 on a missed limit and when a figure
-# is missing.
+# RC_REPORTS names the report folder (default build/yalu_seg/reports/
+# rc_correlation). RC_REFERENCE_TSV and RC_AGREEMENT_TSV may name slack
+# tables that an earlier run wrote (reference.tsv, agreement.tsv), in place
+# of timing the extractions again. Exits with status 1 on a missed limit and
+# when a figure is missing.
 #
 # The setup slack at global route is compared with extraction of the routed
 # database that global route led to, before the ECO stage changes its
@@ -39,7 +40,8 @@ set routed_db    [env_or RC_ROUTED_DB [stage_odb final]]
 set reference_db [env_or RC_REFERENCE_DB [stage_odb route]]
 set signoff   [env_or RC_SIGNOFF $flow(build)/signoff/$design(name)]
 set rules     $env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
-set folder    [report_dir rc_correlation]
+set folder    [env_or RC_REPORTS [report_dir rc_correlation]]
+file mkdir $folder
 set corner    $timing(setup_corner)
 
 # Limits of the specification
