@@ -33,6 +33,7 @@ r09    Block RC table on r08        global rt.  -1.118    n/a      n/a       0  
 r10    Block RC table, old RTL      global rt.  -0.373    -40.942  -1.701    0           n/a    n/a
 r11    Release 1.0, RTL ee1f59d     det. route  -0.223    -2.347   -0.284    0           0      924,976
 r12    Clock branches, ECO rounds   ECO         +0.012    0.000    +0.027    0           0      930,450
+r13    Gate groups, RC reference    ECO         -0.222    -2.601   +0.037    0           0      936,025
 =====  ===========================  ==========  ========  =======  ========  ==========  =====  ===============
 
 2. Records
@@ -51,3 +52,4 @@ The records below give the cause and the fix of each decision.
 * r10_block_table_old_rtl.rst: the block's table on the RTL of 092f5a0, stopped at global route
 * r11_release_signoff.rst: release run with the registered SRAM inputs, ECO trials and sign-off
 * r12_clock_branches_and_eco.rst: clock leaves and record branch, ECO rounds tried on r11, release run
+* r13_gate_groups_and_correlation.rst: clock gate groups and gate repeaters, the RC reference before the ECO, setup lost in the ECO

@@ -17,7 +17,14 @@ r12: routed with no DRC violation and no antenna net, LVS and DRC clean,
 with setup and hold met on extraction at every corner and no electrical
 violation. Sign-off leaves one check open, clock slew at five register
 clock pins at the typical corner (189.7 ps against 150 ps). That item and
-the RC correlation stand in `signoff/pending` with their figures and causes.
+the RC correlation stand in the release's `signoff/pending` with their
+figures and causes.
+
+The flow at the head of main gives run r13 (section below). Its new clock
+gate groups and leaf repeaters close the clock slew (57.8 ps, no pin over 150 ps at the
+typical corner), and its layer RC table meets the per-layer correlation,
+but its ECO stage ends with setup at -0.222 ns, so r13 is recorded and not
+released. The head's `signoff/pending` lists what r13 leaves open.
 
 The outline is fixed from the frozen RTL's synthesis: core 2,117.76 x
 1,326.78 um, die 2,137.92 x 1,349.46 um, die area 2,885,038 um2
@@ -88,6 +95,11 @@ Closed, each against run r12 unless stated:
   the clock-pin slew from 368.9 ps at 14 pins to 189.7 ps at 5.
 - Mutant 25 is killed by the case `neighbour_labels` in run `specks`, in
   which labels that differ in one bit close at different line ends.
+- At the head of main (run r13): clock-pin slew 57.8 ps at the worst pin
+  at the typical corner, none over 150 ps, and clk skew 0.516 ns at the
+  slow corner (1.187 ns in r12); the per-layer RC correlation within 2.9%
+  on every layer; the worst port paths and the power by part of the
+  integration notes written by generators from sign-off's folder.
 - From release 1.0: the block's own layer RC table (`make layer-rc`), the
   registered attribute SRAM inputs (design review rows 36 to 40), pin
   registers at their pins, port buffers, clock-gate copies, trunk leaf
@@ -95,20 +107,26 @@ Closed, each against run r12 unless stated:
   exceptions listed with their endpoint counts and reasons (Yalu-SEG
   specification, section 11).
 
-Open, each in `signoff/pending` with its figure and cause:
+Open, each in `signoff/pending` with its figure and cause where sign-off
+or an own check judges it:
 
 - Clock slew of 189.7 ps against 150 ps at 5 register clock pins at the
-  typical corner. The pins hang on leaves of gated subtrees that a
-  `sg13g2_buf_8` drives within the 300 um reach of the leaf repeaters, and
-  the clock pins of two gate copies see up to 426 ps where trunk leaves
-  cross the macro rows to them, which the repeater rule leaves out because
-  it counts only registers. The next step is to count clock gates as leaf
-  loads and to shorten the reach to the tree builder's 200 um.
-- The RC correlation misses on TopMetal1 (-12.3% on 0.7% of the wire
-  capacitance) and on 83 of the 500 worst endpoints. With the ECO stage
-  on, the endpoint half compares global routes before the ECO with
-  sign-off after it, so it must be taken against the extraction of the
-  routed database before the ECO.
+  typical corner in release 1.1. It is closed at the head (run r13): a
+  clock gate's registers are split at gaps wider than 150 um before the
+  copies are sized, so that no copy serves both sides of a macro row, and
+  clock gates count as leaf loads for repeaters at the tree builder's
+  200 um.
+- Setup after the ECO stage at the head: -0.222 ns in run r13. Each of
+  its two rounds repaired on extraction to about +0.2 ns before routing,
+  and routing its changes took back 0.41 and 0.42 ns on paths whose
+  stages switch in 1.0 to 1.2 ns. The ECO's own repair holds slew only to
+  Liberty's 2.5 ns, against 1.0 ns on global routes.
+- The RC correlation's endpoint half: 97 of the 500 worst endpoints differ
+  from extraction before the ECO by more than 0.25 ns in r13 (17 in r12 on
+  that basis), after three attempts. Global routes read each clock-tree
+  stage 5 to 10% slow, and data stages slower than 0.8 ns differ by 0.1
+  to 0.2 ns each. The layer half is met in r13, within 2.9% on every
+  layer (TopMetal1 -12.3% in r12).
 - The seven-cycle label-write limit is not held in four cases that the
   review table lists (rows 12 to 15), and once the label table is full the
   timing of the input and the output decides which runs take the overflow
@@ -143,7 +161,62 @@ removed, and `signoff run signoff/yalu_seg.toml -j 10 --record` and the
 own checks of `make signoff` were run again by hand on the same build.
 The verdict was SIGNOFF OPEN, with 28 checks passed and clocks open (runs/excerpts/r12_signoff.txt, figures in
 runs/signoff.csv). The block is not signed off while the clock slew stays
-open. Release 1.0 (tag `v1.0`, run r11) is superseded.
+open. Release 1.0 (tag `v1.0`, run r11) is superseded. Release 1.1 stays the
+latest release: run r13 (below) misses setup after its ECO and is not
+released.
+
+## Run r13
+
+Run r13 is the flow at the head of main. It ran from an empty `build/` in
+a clean checkout of c0653a1 with
+
+    make THREADS=12 signoff SIGNOFF_ARGS=--record
+
+and the checkout moved to later commits, each before the first stage that
+reads its change, up to fab5fa4. Its route stage routed clean and then
+stopped at the placement check, on a fixed pin register that the repair on
+global routes had sized up over its neighbour. The route stage of fab5fa4
+hands such overlaps to the ECO stage, so its part after the checkpoint
+that the stage writes was run from that checkpoint, and make went on from
+there. The run record (runs/r13_gate_groups_and_correlation.rst) gives the
+details. Its figures against release 1.1 are listed below.
+
+| Figure | Release 1.1 (r12) | Run r13 | Source |
+|---|---|---|---|
+| Setup after placement | +0.506 ns | +0.494 ns | flow |
+| Setup after clock tree | +0.306 ns | +0.305 ns | flow |
+| Hold after clock tree, slow and fast | +0.232 and +0.100 ns | +0.202 and +0.099 ns | flow |
+| Setup on global routes | -0.009 ns | +0.011 ns | flow |
+| Setup on extraction before the ECO | -0.161 ns | -0.289 ns | ECO stage |
+| Setup after the ECO, extracted | +0.012 ns | -0.222 ns, TNS -2.601 ns (missed) | finish, signoff slack |
+| Hold after the ECO, worst corner | +0.027 ns | +0.037 ns (fast) | finish, signoff slack |
+| Clock pin slew, typical | 189.7 ps at 5 pins | 57.8 ps, no pin over 150 ps | signoff clocks |
+| Port registers from the mean | 0.132 ns (record, slow) | 0.186 ns (record, slow), pixel 0.064 ns | make clock-report, signoff clocks |
+| Clock skew, clk, slow | 1.187 ns | 0.516 ns | make clock-report |
+| Layer RC, worst layer | TopMetal1 -12.3% | Metal4 -2.9% | make rc-correlation |
+| Endpoints beyond 0.25 ns (of 500) | 83 against sign-off, 17 against extraction before the ECO | 97 against extraction before the ECO | make rc-correlation |
+| Cell area | 930,450 um2 | 936,025 um2 | make clock-report |
+| Power, workload (estimate) | 36.7 mW | 37.6 mW | signoff power |
+| Sign-off verdict | SIGNOFF OPEN (clocks) | SIGNOFF OPEN (slack) | signoff run |
+
+Sign-off of r13 (`signoff run signoff/yalu_seg.toml -j 12 --record`,
+excerpt in runs/excerpts/r13_signoff.txt) gave SIGNOFF OPEN with 28 checks passed and slack open: setup
+-0.222 ns at the slow corner in func mode, on 32 of 14,647 endpoints
+(TNS -2.601 ns), which the head's pending list holds (the row was added
+once the finish stage had reported the miss, before sign-off started).
+Clocks, electrical,
+DRC, LVS, IR drop, power (37.6 mW, an estimate), the mutants (30 of 30,
+control 19 of 20) and every other check passed. The own checks of
+`make signoff` were run on the same build, each as its make target, beside
+the sign-off run, and the make run was stopped after sign-off: stage
+margins met at placement and after the clock tree and missed after
+routing (-0.222 ns); scan shift through all 8 chains, and a broken chain
+caught; four-state, and a missing reset caught; reset paths to the map
+SRAM (76 pins, setup +4.085 ns, hold +0.446 ns); the clock report at the
+slow and typical corners with its failure tests (3 of 3 each, side by
+side); the RC correlation (layer half met, endpoint half missed) with its
+failure test (2 of 2); the port path and power tables with their failure
+tests.
 
 ## Flow deliverables
 
@@ -155,7 +228,7 @@ Each deliverable below is built from committed files by the command given.
 | Layer RC table of this block (per-layer R and C, per-corner scaling, via R, estimate before global routing, pin access wire) | `flow/yalu_seg/layer_rc.tcl`, generated by `flow/reports/rc_correlation.tcl` | `make layer-rc RC_RUN=... RC_COMMIT=...` on a routed and signed-off build |
 | RC correlation record (per-layer table and endpoint comparison) | `runs/excerpts/r12_rc_correlation.txt`, `runs/r12_clock_branches_and_eco.rst` | `make rc-correlation` |
 | Hand-off views: GDS with the kit's cells and SRAMs merged, netlist with and without supply pins, LEF abstract, Liberty and SPEF for the slow, typical and fast corners, SDC for `func` and `shift` standing alone, each read back, and the Liberty model's port slacks against the flat block | `build/yalu_seg/handoff/` | `make handoff` (and `make handoff-fails`) |
-| Integration notes and the generator of their tables | `doc/integration.rst`, `flow/reports/integration_tables.tcl` | `make integration-tables INTEGRATION_RUN=...` |
+| Integration notes and the generators of their tables (outline, pins, grid, clocks, chains, parasitics from the final database; worst port paths and power by part from sign-off's folder) | `doc/integration.rst`, `flow/reports/integration_tables.tcl`, `flow/reports/port_paths.py`, `flow/reports/power_parts.py` | `make integration-tables INTEGRATION_RUN=...`, `make port-paths`, `make power-parts` |
 
 ## Layout of the repository
 
@@ -166,7 +239,7 @@ Each deliverable below is built from committed files by the command given.
 | `model/` | reference model and the generator of the test cases |
 | `tests/cases/` | test cases written by the model (generated, do not edit) |
 | `tests/` | own checks: CI steps, floorplan check, scan shift and four-state simulations, failure tests of the own checks |
-| `flow/reports/` | clock report, reset paths to the map SRAM, layer RC correlation and table generator, stage margins, integration tables |
+| `flow/reports/` | clock report, reset paths to the map SRAM, layer RC correlation and table generator, stage margins, integration tables, port paths and power by part |
 | `flow/handoff/` | hand-off views and their read-backs |
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | the Tcl flow: technology set-up, synthesis, floorplan, grid, placement, clock tree, routing, finish |
@@ -205,8 +278,9 @@ Other targets:
 | `make cts`, `make route`, `make finish` | clock tree, routing, final database, DEF, netlist, GDS and routed picture |
 | `make ECO=0 finish` | the same without the ECO stage between routing and finish (on by default) |
 | `make handoff` | hand-off views in `build/yalu_seg/handoff/`, each read back |
-| `make signoff` | the whole flow from a clean checkout, the hand-off views, a full `signoff run` and the own checks (stage margins, scan shift, four-state, clock report at the slow and typical corners, reset paths, RC correlation) |
+| `make signoff` | the whole flow from a clean checkout, the hand-off views, a full `signoff run` and the own checks (stage margins, scan shift, four-state, clock report at the slow and typical corners, reset paths, RC correlation), then the port path and power tables of the integration notes |
 | `make layer-rc` | the block's layer RC table from a routed, signed-off build |
+| `make port-paths`, `make power-parts` | the worst port paths and the power by part of the integration notes, from sign-off's folder, each with its failure test |
 | `make cases` | regenerates `tests/cases/` from the model |
 
 `THREADS` pins the thread count of every OpenROAD run (default 4); runs
