@@ -102,6 +102,38 @@ proc size_capacitance_violators {} {
     puts "eco: [dict size $resized] drivers over capacitance sized up: [dict values $resized]"
 }
 
+# The resizer estimates again every net of a cell that it sizes or whose
+# inputs it swaps, and those estimates read detoured wires short: in r13 the
+# second round's repair reached +0.200 ns, and the same repair read +0.025 ns
+# once the extraction was read back (-0.199 ns with input swapping), which is
+# what routing then gave. So inputs are not swapped, and after each pass of
+# setup repair the extraction is read again, which gives every net whose
+# wires the repair left as they were its extracted parasitics back (a net
+# split by a new buffer keeps all its old wire, which reads it slow). Passes
+# go on while the slack so read improves, up to five.
+proc read_extraction {} {
+    suppress_message STA 1651
+    foreach corner $::timing(corners) {
+        read_spef -corner $corner $::folder/$corner.spef
+    }
+    unsuppress_message STA 1651
+}
+
+proc repair_on_extraction {round target} {
+    set previous -1e9
+    for {set pass 1} {$pass <= 5} {incr pass} {
+        repair_holding_nets [list repair_timing -setup -setup_margin $target \
+                                 -skip_buffer_removal -skip_pin_swap]
+        set estimate [setup_slack]
+        read_extraction
+        set measured [setup_slack]
+        puts [format "eco: round %d, setup repair pass %d, %.3f ns on the estimate, %.3f ns with the extraction read again" \
+                  $round $pass $estimate $measured]
+        if {$measured >= $target - 0.05 || $measured < $previous + 0.005} return
+        set previous $measured
+    }
+}
+
 proc hold_slack {} {
     return [tcl::mathfunc::min {*}[lmap corner $::timing(corners) {
         sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min] }]]
@@ -246,8 +278,13 @@ set diode        [lindex $tech(antenna_cell) 0]
 set markers      0
 for {set round 1} {$round <= 2} {incr round} {
     extract_layout $source $round
+    # The resizer estimates a net that it changes from its global route,
+    # the route that the layer table is measured per micron of; a Steiner
+    # tree reads detoured wires shorter (the round-2 repair of r13, read
+    # back on extraction: +0.070 ns from global routes, +0.025 from Steiner
+    # trees, after the same first pass)
     global_route -start_incremental
-    estimate_parasitics -placement
+    estimate_parasitics -global_routing
     foreach corner $timing(corners) {
         read_spef -corner $corner $folder/$corner.spef
     }
@@ -271,12 +308,15 @@ for {set round 1} {$round <= 2} {incr round} {
     }
 
     # Global routing reads long wires over the macro rows short (TopMetal1
-    # -14.9% in r11), so capacitance is repaired with a fifth in hand
+    # -14.9% in r11), so capacitance is repaired with a fifth in hand. Slew
+    # is held to 1.0 ns, as on global routes: in r13 the worst paths after
+    # the ECO ran through sg13g2_nand3_1 and sg13g2_o21ai_1 stages that
+    # switched in 1.2 ns under Liberty's 2.5 ns limit.
     set before [cell_states $block]
-    repair_holding_nets [list repair_design -cap_margin 20]
+    repair_holding_nets [list repair_design -cap_margin 20 -slew_margin 60]
     size_capacitance_violators
     if {$setup_worst < $route(margin)} {
-        repair_holding_nets [list repair_timing -setup -setup_margin $setup_target -skip_buffer_removal]
+        repair_on_extraction $round $setup_target
     }
     if {[hold_slack] < 0.0} {
         repair_holding_nets [list repair_timing -hold -hold_margin 0.03 -setup_margin $route(margin)]
