@@ -104,31 +104,46 @@ proc size_capacitance_violators {} {
 
 # The resizer estimates again every net of a cell that it sizes or whose
 # inputs it swaps, and those estimates read detoured wires short: in r13 the
-# second round's repair reached +0.200 ns, and the same repair read +0.025 ns
-# once the extraction was read back (-0.199 ns with input swapping), which is
-# what routing then gave. So inputs are not swapped, and after each pass of
-# setup repair the extraction is read again, which gives every net whose
-# wires the repair left as they were its extracted parasitics back (a net
-# split by a new buffer keeps all its old wire, which reads it slow). Passes
-# go on while the slack so read improves, up to five.
-proc read_extraction {} {
+# second round's repair reached +0.200 ns, and the same repair read -0.199 ns
+# once the extraction was read back, which is about what routing then gave
+# (-0.222 ns). So inputs are not swapped, and after each pass of setup
+# repair the extraction is read again. read_spef drops every parasitic it
+# does not hold, so the nets of cells added since the round began (a new
+# buffer's nets, and the net that it split, whose extracted wire no longer
+# matches its pins) are then estimated from their global routes again.
+# Passes go on while the slack so read improves, up to five.
+proc read_extraction {block before} {
     suppress_message STA 1651
     foreach corner $::timing(corners) {
         read_spef -corner $corner $::folder/$corner.spef
     }
     unsuppress_message STA 1651
+    set nets {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $before [$inst getName]]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} { dict set nets [$net getName] $net }
+        }
+    }
+    foreach name [dict keys $nets] {
+        set net [sta::find_net $name]
+        if {$net eq "NULL"} { error "eco: net $name of a new cell is not in the timing graph" }
+        est::estimate_parasitic_net $net
+    }
+    return [dict size $nets]
 }
 
-proc repair_on_extraction {round target} {
+proc repair_on_extraction {block before round target} {
     set previous -1e9
     for {set pass 1} {$pass <= 5} {incr pass} {
         repair_holding_nets [list repair_timing -setup -setup_margin $target \
                                  -skip_buffer_removal -skip_pin_swap]
         set estimate [setup_slack]
-        read_extraction
+        set estimated [read_extraction $block $before]
         set measured [setup_slack]
-        puts [format "eco: round %d, setup repair pass %d, %.3f ns on the estimate, %.3f ns with the extraction read again" \
-                  $round $pass $estimate $measured]
+        puts [format "eco: round %d, setup repair pass %d, %.3f ns on the estimate, %.3f ns on the extraction read again (%d nets of new cells estimated)" \
+                  $round $pass $estimate $measured $estimated]
         if {$measured >= $target - 0.05 || $measured < $previous + 0.005} return
         set previous $measured
     }
@@ -316,7 +331,7 @@ for {set round 1} {$round <= 2} {incr round} {
     repair_holding_nets [list repair_design -cap_margin 20 -slew_margin 60]
     size_capacitance_violators
     if {$setup_worst < $route(margin)} {
-        repair_on_extraction $round $setup_target
+        repair_on_extraction $block $before $round $setup_target
     }
     if {[hold_slack] < 0.0} {
         repair_holding_nets [list repair_timing -hold -hold_margin 0.03 -setup_margin $route(margin)]
