@@ -111,7 +111,9 @@ proc size_capacitance_violators {} {
 # does not hold, so the nets of cells added since the round began (a new
 # buffer's nets, and the net that it split, whose extracted wire no longer
 # matches its pins) are then estimated from their global routes again.
-# Passes go on while the slack so read improves, up to five.
+# Passes go on while the slack so read improves, up to five, and stop once
+# it is within 0.01 ns of the target: the read-back of commit b11a754 gave
+# the estimate to 0.001 ns, so the whole target is in hand before routing.
 proc read_extraction {block before} {
     suppress_message STA 1651
     foreach corner $::timing(corners) {
@@ -144,7 +146,7 @@ proc repair_on_extraction {block before round target} {
         set measured [setup_slack]
         puts [format "eco: round %d, setup repair pass %d, %.3f ns on the estimate, %.3f ns on the extraction read again (%d nets of new cells estimated)" \
                   $round $pass $estimate $measured $estimated]
-        if {$measured >= $target - 0.05 || $measured < $previous + 0.005} return
+        if {$measured >= $target - 0.01 || $measured < $previous + 0.005} return
         set previous $measured
     }
 }
@@ -286,12 +288,15 @@ proc marker_cells {block box} {
 # changes. On the r11 trial, routing took back 0.10 to 0.16 ns of what each
 # round had repaired, on the new cells' nets and those beside them, so setup
 # repair aims 0.2 ns past the stage margin, and the next round repairs what
-# is left on the routed wires.
+# is left on the routed wires. A round starts with an extraction of the
+# round before and ends the stage there when every limit is met, so a
+# third round costs only that extraction where the second round closed.
 set setup_target [expr {$route(margin) + 0.20}]
+set eco_rounds   [env_or ECO_ROUNDS 3]
 set source       [stage_odb route]
 set diode        [lindex $tech(antenna_cell) 0]
 set markers      0
-for {set round 1} {$round <= 2} {incr round} {
+for {set round 1} {$round <= $eco_rounds} {incr round} {
     extract_layout $source $round
     # The resizer estimates a net that it changes from its global route,
     # the route that the layer table is measured per micron of; a Steiner

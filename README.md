@@ -77,7 +77,7 @@ Closed, each against run r12 unless stated:
 
 - Setup and hold on extraction at every corner and in both modes. The ECO
   stage (on by default) repairs on an extraction of the routed block in up
-  to two rounds and routes its changes clean. Its new and resized cells
+  to three rounds and routes its changes clean. Its new and resized cells
   get a free site on either side, which removed the Metal1 pin markers of
   r11, and its setup repair aims 0.2 ns past the margin for what routing
   takes back. In r12 its first round took setup from -0.161 to +0.012 ns
