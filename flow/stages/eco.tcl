@@ -189,27 +189,39 @@ proc legalize_changed {block before padding {released {}}} {
 
 # The pin registers stand FIXED at their pins, and the repair on global
 # routes can size one up in place, over its neighbour, where legalization
-# cannot move it (r13: u_rec_fifo.hold_record[33] to sdfrbpq_2). The route
-# stage hands such overlaps on, and the first round legalizes the cells of
-# each overlapping pair with the changed cells and fixes them again.
+# cannot move it (r13: u_rec_fifo.hold_record[33] to sdfrbpq_2 over
+# hold_record[32]; r14: hold_record[59] and [60] over the hold buffers
+# hold29014 and hold29891 in its first round). The route stage hands such
+# overlaps on, and the ECO's own repair can make them too. Every
+# overlap in a row that involves a fixed cell is found here: of a fixed
+# and a placed cell the placed one moves, of two fixed cells both do. The
+# first round legalizes them with its changed cells and fixes the pin
+# registers again.
 proc fixed_overlaps {block} {
     set rows {}
     foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] ne "FIRM" || [[$inst getMaster] isBlock]} continue
+        if {[$inst getPlacementStatus] ni {FIRM PLACED} || [[$inst getMaster] isBlock]} continue
+        if {![string match CORE* [[$inst getMaster] getType]]} continue
         set box [$inst getBBox]
-        dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$inst getName]]
+        dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$inst getName] [$inst getPlacementStatus]]
     }
     set names {}
     dict for {row cells} $rows {
         set previous {}
         foreach cell [lsort -integer -index 0 $cells] {
             if {[llength $previous] && [lindex $cell 0] < [lindex $previous 1]} {
-                lappend names [lindex $previous 2] [lindex $cell 2]
+                set pair [list $previous $cell]
+                set fixed [lmap entry $pair { expr {[lindex $entry 3] eq "FIRM"} }]
+                if {[lsearch $fixed 1] >= 0} {
+                    foreach entry $pair isfixed $fixed {
+                        if {!$isfixed || [lsearch $fixed 0] < 0} { dict set names [lindex $entry 2] [lindex $entry 3] }
+                    }
+                }
             }
             if {![llength $previous] || [lindex $cell 1] > [lindex $previous 1]} { set previous $cell }
         }
     }
-    return [lsort -unique $names]
+    return $names
 }
 
 # The router writes its markers every five iterations. A routing attempt
@@ -320,9 +332,11 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     puts [format "eco: round %d, setup %.3f ns, hold %.3f ns, %d pins over capacitance, %d antenna nets on extraction" \
               $round $setup_worst $hold_worst $capacitance $antennas]
     set overlaps    [fixed_overlaps $block]
-    if {[llength $overlaps]} { puts "eco: round $round, fixed cells overlap: [join $overlaps {, }]" }
+    if {[dict size $overlaps]} {
+        puts "eco: round $round, cells over fixed cells, placed again: [join [dict keys $overlaps] {, }]"
+    }
     if {$setup_worst >= $route(margin) && $hold_worst >= 0.0 && $capacitance == 0 && $antennas == 0
-        && ![llength $overlaps]} {
+        && ![dict size $overlaps]} {
         global_route -end_incremental
         break
     }
@@ -342,9 +356,20 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
         repair_holding_nets [list repair_timing -hold -hold_margin 0.03 -setup_margin $route(margin)]
     }
     puts [format "eco: round %d, setup %.3f ns after the repair, before routing" $round [setup_slack]]
-    foreach name $overlaps { [$block findInst $name] setPlacementStatus PLACED }
-    legalize_changed $block $before 1 $overlaps
-    foreach name $overlaps { [$block findInst $name] setPlacementStatus FIRM }
+    # The repair sizes fixed pin registers in place too (r14's first round:
+    # hold_record[59] and [60] to sdfrbpq_2 over their locked neighbours),
+    # so the overlaps are found again after it
+    set overlaps [dict merge $overlaps [fixed_overlaps $block]]
+    if {[dict size $overlaps]} {
+        puts "eco: round $round, cells placed again off fixed cells: [join [dict keys $overlaps] {, }]"
+    }
+    dict for {name status} $overlaps { [$block findInst $name] setPlacementStatus PLACED }
+    legalize_changed $block $before 1 [dict keys $overlaps]
+    dict for {name status} $overlaps { [$block findInst $name] setPlacementStatus $status }
+    set remaining [fixed_overlaps $block]
+    if {[dict size $remaining]} {
+        error "eco: round $round, cells still over fixed cells after legalization: [join [dict keys $remaining] {, }]"
+    }
 
     # The new cells sit where fill was, under wires of other nets that can
     # block their pins. The nets of every cell within a few microns of a
