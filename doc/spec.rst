@@ -593,7 +593,7 @@ rewrite), which must close in one 8.70 ns cycle.
 
 The constraints of the two modes contain 22 timing exceptions. Each of them
 is listed below with the number of endpoints it covered at the slow corner
-in sign-off run r08.
+in sign-off run r14.
 
 ======  =========================  ============  =========  ==============================
 Mode    Exception                  Paths         Endpoints  Reason
@@ -603,12 +603,12 @@ func    ``set_case_analysis 0``    Constant      Not        Scan shift is off in
 func    ``set_case_analysis 0``    Constant      Not        The reset bypass is off and
         on ``scan_mode``                         counted    the clock gates are not
                                                             forced open
-func    ``set_max_delay 8.70``     Port to       10         The idle scan inputs still
+func    ``set_max_delay 8.70``     Port to       8          The idle scan inputs still
         from ``scan_in``           ``clk`` and              reach the ``SCD`` pin of the
                                    ``pclk``                 first flop of each chain, and
                                                             are bounded to one ``clk``
                                                             period
-func    ``set_false_path -hold``   Port to       10         The pins have no launching
+func    ``set_false_path -hold``   Port to       8          The pins have no launching
         from ``scan_in``           ``clk`` and              clock to hold against
                                    ``pclk``
 func    ``set_max_delay 8.70``     Port to       2          The pin is sampled by the
@@ -641,16 +641,16 @@ shift   ``set_case_analysis 1``    Constant      Not        Every flop takes its
 shift   ``set_case_analysis 1``    Constant      Not        The clock gates are open and
         on ``scan_mode``                         counted    the reset pins bypass their
                                                             synchronizers
-shift   ``set_max_delay 40.0``     Port to       3,971      The pin reaches every reset
+shift   ``set_max_delay 40.0``     Port to       4,045      The pin reaches every reset
         from ``rst_n``             ``clk``                  flop of its domain directly
                                                             and is held inactive while
                                                             shifting, bounded to one
                                                             shift period
-shift   ``set_false_path -hold``   Port to       3,971      Held inactive while shifting
+shift   ``set_false_path -hold``   Port to       4,045      Held inactive while shifting
         from ``rst_n``             ``clk``
-shift   ``set_max_delay 40.0``     Port to       210        As for ``rst_n``
+shift   ``set_max_delay 40.0``     Port to       206        As for ``rst_n``
         from ``presetn``           ``pclk``
-shift   ``set_false_path -hold``   Port to       210        As for ``rst_n``
+shift   ``set_false_path -hold``   Port to       206        As for ``rst_n``
         from ``presetn``           ``pclk``
 shift   ``set_max_delay 40.0``     ``clk`` to    98         No chain mixes the clocks,
         without clock latency      ``pclk``                 and the functional paths
@@ -666,10 +666,13 @@ shift   ``set_false_path -hold``   ``pclk`` to   103        As above
 
 Sign-off counts the case analysis settings as exceptions but gives them no
 endpoint count. A bound and its hold exception cover the same endpoints, so
-the 9,196 excepted endpoints of run r08 count each of them twice (216
-distinct endpoints in func and 4,382 in shift). In func the pin exceptions
-reach only the reset synchronizers, their bypass multiplexers, the first
-flop of each chain and two antenna diodes on ``scan_in``.
+the 9,332 excepted endpoints of run r14 count each of them twice (214
+distinct endpoints in func and 4,452 in shift; 9,196, 216 and 4,382 in run
+r08, whose count held two antenna diodes on ``scan_in``). In func the pin
+exceptions reach only the reset synchronizers, their bypass multiplexers
+and the first flop of each chain. Run r08 ran the RTL of commit 092f5a0,
+before the registered SRAM inputs; the differences in the counts were not
+traced further.
 
 There is no multicycle path, and no exception relaxes a path that starts
 and ends on one clock. Every exception starts at a pin without a clock or

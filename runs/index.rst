@@ -34,6 +34,7 @@ r10    Block RC table, old RTL      global rt.  -0.373    -40.942  -1.701    0  
 r11    Release 1.0, RTL ee1f59d     det. route  -0.223    -2.347   -0.284    0           0      924,976
 r12    Clock branches, ECO rounds   ECO         +0.012    0.000    +0.027    0           0      930,450
 r13    Gate groups, RC reference    ECO         -0.222    -2.601   +0.037    0           0      936,025
+r14    ECO read-back, sign-off      ECO         +0.064    0.000    +0.033    0           0      937,009
 =====  ===========================  ==========  ========  =======  ========  ==========  =====  ===============
 
 2. Records
@@ -53,3 +54,4 @@ The records below give the cause and the fix of each decision.
 * r11_release_signoff.rst: release run with the registered SRAM inputs, ECO trials and sign-off
 * r12_clock_branches_and_eco.rst: clock leaves and record branch, ECO rounds tried on r11, release run
 * r13_gate_groups_and_correlation.rst: clock gate groups and gate repeaters, the RC reference before the ECO, setup lost in the ECO
+* r14_eco_read_back.rst: the ECO's setup repair read back on extraction, fixed pin registers kept clear, release 1.2 signed off

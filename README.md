@@ -10,21 +10,17 @@ APB slave on its own clock loads the threshold map and reads the counters. The
 block is one flat level, `yalu_seg`, in IHP SG13G2 with nine kit SRAMs, at
 115 MHz.
 
-![Routed yalu_seg, run r12: macros dark, cells grey, Metal5 blue, TopMetal1 supply straps orange](runs/route.png)
+![Routed yalu_seg, run r14: macros dark, cells grey, Metal5 blue, TopMetal1 supply straps orange](runs/route.png)
 
-**Status: not signed off.** Release 1.1 (section below) is the block of run
-r12: routed with no DRC violation and no antenna net, LVS and DRC clean,
-with setup and hold met on extraction at every corner and no electrical
-violation. Sign-off leaves one check open, clock slew at five register
-clock pins at the typical corner (189.7 ps against 150 ps). That item and
-the RC correlation stand in the release's `signoff/pending` with their
-figures and causes.
-
-The flow at the head of main gives run r13 (section below). Its new clock
-gate groups and leaf repeaters close the clock slew (57.8 ps, no pin over 150 ps at the
-typical corner), and its layer RC table meets the per-layer correlation,
-but its ECO stage ends with setup at -0.222 ns, so r13 is recorded and not
-released. The head's `signoff/pending` lists what r13 leaves open.
+**Status: signed off (SIGNOFF PASS), release 1.2.** Release 1.2 (section
+below) is the block of run r14: `make THREADS=12 signoff` from an empty
+`build/` gave SIGNOFF PASS, with every check of the sign-off command
+passed, setup +0.064 ns and hold +0.033 ns on extraction at the worst
+corner, routed with no DRC violation and no antenna net, LVS clean. Every
+own check of `make signoff` passes but one half of the RC correlation:
+97 of the 500 worst setup endpoints lie more than 0.25 ns from extraction
+(the per-layer half is met within 2.9%). That item stays in
+`signoff/pending` after three attempts, with its figure and cause.
 
 The outline is fixed from the frozen RTL's synthesis: core 2,117.76 x
 1,326.78 um, die 2,137.92 x 1,349.46 um, die area 2,885,038 um2
@@ -35,71 +31,73 @@ The outline is fixed from the frozen RTL's synthesis: core 2,117.76 x
 ## Targets and results
 
 The specification's targets are compared below with the measured figures of
-run r12 (built from an empty `build/` in a clean checkout at eight threads,
-with the route stage's tail and the later steps at commit b5bb3f4; see the
-run record). Slacks are at the slow corner (1.08 V, 125 C) with 5% OCV and
-0.26 ns setup uncertainty unless a row says otherwise.
+run r14 (built from an empty `build/` in a clean checkout at twelve threads,
+from commit 3f1305c, with the ECO stage and the later steps at commit
+48e95c4; see the run record). Slacks are at the slow corner (1.08 V, 125 C)
+with 5% OCV and 0.26 ns setup uncertainty unless a row says otherwise.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Setup after placement | at least +0.45 ns | +0.506 ns | r12 |
-| Setup after clock tree | at least +0.25 ns | +0.306 ns | r12 |
-| Setup after routing, extracted | at least 0 ns | +0.012 ns, every corner and mode | r12, signoff slack |
-| Hold after routing, every corner | at least 0 ns | +0.027 ns at the worst corner | r12, signoff slack |
-| Hold after clock tree, slow and fast | at least 0 ns | +0.232 and +0.100 ns | r12 |
-| Pixel and ready registers | within 0.15 ns of the mean arrival | within 0.023 ns (slow) and 0.007 ns (typical) on the routed block | r12, make clock-report |
-| Port registers (sign-off) | within 0.5 ns of the mean | record registers within 0.132 ns (slow), pixel within 0.023 ns | r12, make clock-report and signoff clocks |
-| SRAM clock branch | about 0.5 ns early | 0.497 ns early (slow), 0.316 ns (typical) | r12, make clock-report |
-| Clock skew and insertion, clk | none | skew 1.187 ns, mean insertion 2.103 ns over 6,730 registers (slow) | r12, make clock-report |
-| Clock pin slew | 150 ps at the typical corner | 189.7 ps at 5 pins (missed, pending) | r12, signoff clocks |
-| Utilization | 52% at the start | 52.0% at the floorplan, 61.4% routed | r12 |
+| Setup after placement | at least +0.45 ns | +0.494 ns | r14 |
+| Setup after clock tree | at least +0.25 ns | +0.305 ns | r14 |
+| Setup after routing, extracted | at least 0 ns | +0.064 ns, every corner and mode | r14, signoff slack |
+| Hold after routing, every corner | at least 0 ns | +0.033 ns (fast corner, both modes) at the worst corner | r14, signoff slack |
+| Hold after clock tree, slow and fast | at least 0 ns | +0.202 and +0.099 ns | r14 |
+| Pixel and ready registers | within 0.15 ns of the mean arrival | within 0.065 ns (slow) and 0.047 ns (typical) on the routed block | r14, make clock-report |
+| Port registers (sign-off) | within 0.5 ns of the mean | record registers within 0.199 ns (slow), pixel within 0.065 ns | r14, make clock-report and signoff clocks |
+| SRAM clock branch | about 0.5 ns early | 0.486 ns early (slow), 0.321 ns (typical) | r14, make clock-report |
+| Clock skew and insertion, clk | none | skew 0.473 ns, mean insertion 2.190 ns over 6,730 registers (slow) | r14, make clock-report |
+| Clock pin slew | 150 ps at the typical corner | 58.4 ps at the worst pin, none over | r14, make clock-report and signoff clocks |
+| Utilization | 52% at the start | 52.0% at the floorplan, 61.7% routed | r14 |
 | Outline | 1.6:1 rectangle, die area at most 2,885,100 um2 | 2,117.76 x 1,326.78 um core, die area 2,885,038 um2 | floorplan of the frozen RTL |
-| Instances | planned 45,000, sign-off ceiling 67,500 | 45,146 at LABELS=128 (7,013 flops) | r12, signoff size |
-| Throughput | at most 576 cycles a line | 576 (bench_line_cycles) | r12, signoff bench |
-| Bench, gate-level runs | all runs pass | 12 of 12 runs (16 items), on RTL and both netlists (24 items) | r12, signoff bench and gatesim |
-| Coverage | 90% lines and branches | pass, 3 of 3 items (percentages not copied for r12) | r12, signoff coverage |
-| Mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 (survivor 109, below) | r12, signoff mutants |
-| Equivalence, RTL match, crossings | pass | pass | r12, signoff |
-| Slew, capacitance, fanout, port buffers | Liberty limits, a buffer at every port | pass | r12, signoff electrical |
-| Static IR drop | 3% per rail | pass | r12, signoff ir |
-| LVS | no error | pass (the kit's SRAMs as black boxes) | r12, signoff lvs |
-| DRC | no violation | pass | r12, signoff drc |
-| Power, workload | none | 36.7 mW (typical corner, an estimate) | r12, signoff power |
-| Scan shift, every chain | pattern through all 8 chains | pass, 7,013 flops on 8 chains | r12, make scan-sim |
-| Control outputs after reset | never unknown (four-state) | pass: 22,168 checks, none unknown | r12, make four-state |
-| Reset paths to the map SRAM | timed at every corner | 76 pins, setup +3.947 ns, hold +0.575 ns | r12, make reset-paths |
-| Pin registers at their pins | within 90 um (own limit) | 946 registers, 72.7 um worst | r12, make check-floorplan |
-| Layer RC correlation | 5% per layer, 0.25 ns on 500 endpoints | Metal2 to Metal5 within 4.8%, TopMetal1 -12.3%; mean -0.143 ns, 83 endpoints beyond 0.25 ns (missed, pending) | r12, make rc-correlation |
+| Instances | planned 45,000, sign-off ceiling 67,500 | 45,146 at LABELS=128 (7,013 flops) | r14, signoff size |
+| Throughput | at most 576 cycles a line | 576 (bench_line_cycles) | r14, signoff bench |
+| Bench, gate-level runs | all runs pass | 16 of 16 bench items, 24 of 24 on RTL and both netlists | r14, signoff bench and gatesim |
+| Coverage | 90% lines and branches | pass, 3 of 3 items | r14, signoff coverage |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, control 19 of 20 (survivor 109, below) | r14, signoff mutants |
+| Equivalence, RTL match, crossings | pass | pass | r14, signoff |
+| Slew, capacitance, fanout, port buffers | Liberty limits, a buffer at every port | pass, 19 of 19 items | r14, signoff electrical |
+| Static IR drop | 3% per rail | 0.10% on VDD, 0.07% on VSS | r14, signoff ir |
+| LVS | no error | pass (the kit's SRAMs as black boxes) | r14, signoff lvs |
+| DRC | no violation | pass | r14, signoff drc |
+| Power, workload | none | 37.6 mW (typical corner, an estimate) | r14, signoff power |
+| Scan shift, every chain | pattern through all 8 chains | pass, 7,013 flops on 8 chains | r14, make scan-sim |
+| Control outputs after reset | never unknown (four-state) | pass: 22,168 checks, none unknown | r14, make four-state |
+| Reset paths to the map SRAM | timed at every corner | 76 pins, setup +4.085 ns, hold +0.446 ns | r14, make reset-paths |
+| Pin registers at their pins | within 90 um (own limit) | 946 registers, 72.7 um worst | r14, make check-floorplan on the placed database |
+| Layer RC correlation | 5% per layer, 0.25 ns on 500 endpoints | every layer within 2.9% (Metal4 -2.9%); mean +0.122 ns, 97 endpoints beyond 0.25 ns (missed, pending) | r14, make rc-correlation |
 
 ## Closed and open
 
-Closed, each against run r12 unless stated:
+Closed, each in run r14 unless stated:
 
 - Setup and hold on extraction at every corner and in both modes. The ECO
   stage (on by default) repairs on an extraction of the routed block in up
-  to three rounds and routes its changes clean. Its new and resized cells
-  get a free site on either side, which removed the Metal1 pin markers of
-  r11, and its setup repair aims 0.2 ns past the margin for what routing
-  takes back. In r12 its first round took setup from -0.161 to +0.012 ns
-  and hold from -0.667 to +0.027 ns on extraction, and the second found
-  nothing left to repair.
+  to three rounds and routes its changes clean. Its setup repair swaps no
+  inputs, estimates the nets that it changes from their global routes,
+  and reads the extraction back after each pass, so the slack that it
+  repairs to is the slack of the extraction with its own changes (r13's
+  repair read +0.200 ns and -0.199 ns once the extraction was read back).
+  In r14 its first round took setup from -0.289 to +0.201 ns before
+  routing, routing took back 0.137 ns, and the second round found setup
+  at +0.064 ns and hold at +0.033 ns with nothing left to repair.
+- Fixed pin registers that a repair sizes up in place are kept at their
+  pins, and the cells under them are placed again (the ECO stage of r14
+  stopped at its placement check before this).
+- Clock-pin slew: 58.4 ps at the worst pin at the typical corner, none
+  over 150 ps (189.7 ps at 5 pins in release 1.1), from clock gate groups
+  split at gaps wider than 150 um and leaf repeaters at the tree builder's
+  200 um (run r13).
 - Capacitance: repair on global routes keeps a 20% capacitance margin,
   because global routes read the nets across the macro rows short, and the
   ECO stage sizes up any driver that extraction still finds over its limit.
 - Port skew: the record port logic hangs on a clock branch of its own from
   the clock pin, delayed to the register mean (Yalu-SEG specification,
-  section 10), so the record registers lie within 0.132 ns of the mean
-  (0.530 ns in r11).
-- Clock slew on long leaves: a clock net that drives a register farther
-  than 300 um away gets a repeater for each group of far loads, which took
-  the clock-pin slew from 368.9 ps at 14 pins to 189.7 ps at 5.
+  section 10), so the record registers lie within 0.199 ns of the mean.
+- The per-layer RC correlation: every layer within 2.9% of extraction
+  (TopMetal1 -12.3% in r12).
 - Mutant 25 is killed by the case `neighbour_labels` in run `specks`, in
   which labels that differ in one bit close at different line ends.
-- At the head of main (run r13): clock-pin slew 57.8 ps at the worst pin
-  at the typical corner, none over 150 ps, and clk skew 0.516 ns at the
-  slow corner (1.187 ns in r12); the per-layer RC correlation within 2.9%
-  on every layer; the worst port paths and the power by part of the
-  integration notes written by generators from sign-off's folder.
 - From release 1.0: the block's own layer RC table (`make layer-rc`), the
   registered attribute SRAM inputs (design review rows 36 to 40), pin
   registers at their pins, port buffers, clock-gate copies, trunk leaf
@@ -110,23 +108,12 @@ Closed, each against run r12 unless stated:
 Open, each in `signoff/pending` with its figure and cause where sign-off
 or an own check judges it:
 
-- Clock slew of 189.7 ps against 150 ps at 5 register clock pins at the
-  typical corner in release 1.1. It is closed at the head (run r13): a
-  clock gate's registers are split at gaps wider than 150 um before the
-  copies are sized, so that no copy serves both sides of a macro row, and
-  clock gates count as leaf loads for repeaters at the tree builder's
-  200 um.
-- Setup after the ECO stage at the head: -0.222 ns in run r13. Each of
-  its two rounds repaired on extraction to about +0.2 ns before routing,
-  and routing its changes took back 0.41 and 0.42 ns on paths whose
-  stages switch in 1.0 to 1.2 ns. The ECO's own repair holds slew only to
-  Liberty's 2.5 ns, against 1.0 ns on global routes.
 - The RC correlation's endpoint half: 97 of the 500 worst endpoints differ
-  from extraction before the ECO by more than 0.25 ns in r13 (17 in r12 on
-  that basis), after three attempts. Global routes read each clock-tree
-  stage 5 to 10% slow, and data stages slower than 0.8 ns differ by 0.1
-  to 0.2 ns each. The layer half is met in r13, within 2.9% on every
-  layer (TopMetal1 -12.3% in r12).
+  from extraction before the ECO by more than 0.25 ns in r14 (the same
+  routed block as r13; 17 in r12 on that basis), after three attempts.
+  Global routes read each clock-tree stage 5 to 10% slow, and data stages
+  slower than 0.8 ns differ by 0.1 to 0.2 ns each. `make signoff` ends
+  with a failed status for this item alone.
 - The seven-cycle label-write limit is not held in four cases that the
   review table lists (rows 12 to 15), and once the label table is full the
   timing of the input and the output decides which runs take the overflow
@@ -139,84 +126,62 @@ or an own check judges it:
   leaves it out) and reads port setup better than the flat block
   (Yalu-SEG integration notes, section 8).
 - The route stage leaves antenna nets to the ECO stage when that runs
-  (five in r12); with `ECO=0` it still stops on them.
+  (45, then 7, 1 and 0 over its repair rounds in r14); with `ECO=0` it
+  still stops on any that are left, and on a fixed register that its
+  repair sized over a neighbour (the pair `u_rec_fifo.hold_record[32]`
+  and `[33]` in r13 and r14), which only the ECO stage places again.
+- `make check-floorplan` traces scan chains through direct connections,
+  so it judges the placed database (its default): on the final database
+  it stops at the buffers that repair put into chains (4 of 7,013 flops
+  traced in r14). The final netlist's chains are judged by `make scan-sim`.
 
 The block is one flat level, so no flat timing across levels is needed.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is the commit tagged `v1.1`, the head of main at its landing.
-Its block is run r12. The flow ran from an empty `build/` in a clean
-checkout of 87b9678 with
-
-    make THREADS=8 signoff SIGNOFF_ARGS=--record
-
-and its route stage stopped on five antenna nets. The route stage of
-commit b5bb3f4 differs only after the checkpoint that the stage writes
-before its routing checks, so its tail was run from that checkpoint, and
-the flow went on at b5bb3f4 in the same checkout, where make's content
-stamps redid only the ECO stage and finish. Sign-off first flagged the
-pending rows of slack and electrical as holding nothing, so they were
-removed, and `signoff run signoff/yalu_seg.toml -j 10 --record` and the
-own checks of `make signoff` were run again by hand on the same build.
-The verdict was SIGNOFF OPEN, with 28 checks passed and clocks open (runs/excerpts/r12_signoff.txt, figures in
-runs/signoff.csv). The block is not signed off while the clock slew stays
-open. Release 1.0 (tag `v1.0`, run r11) is superseded. Release 1.1 stays the
-latest release: run r13 (below) misses setup after its ECO and is not
-released.
-
-## Run r13
-
-Run r13 is the flow at the head of main. It ran from an empty `build/` in
-a clean checkout of c0653a1 with
+Release 1.2 is the commit tagged `v1.2`, the head of main at its landing.
+Its block is run r14. The flow ran from an empty `build/` in a clean
+checkout of 3f1305c with
 
     make THREADS=12 signoff SIGNOFF_ARGS=--record
 
-and the checkout moved to later commits, each before the first stage that
-reads its change, up to fab5fa4. Its route stage routed clean and then
-stopped at the placement check, on a fixed pin register that the repair on
-global routes had sized up over its neighbour. The route stage of fab5fa4
-hands such overlaps to the ECO stage, so its part after the checkpoint
-that the stage writes was run from that checkpoint, and make went on from
-there. The run record (runs/r13_gate_groups_and_correlation.rst) gives the
-details. Its figures against release 1.1 are listed below.
+and the checkout moved to a46cbe4 while synthesis ran, before the ECO
+stage, the only stage that it changes. The ECO stage then stopped at its
+placement check on two fixed pin registers that its repair had sized up
+over their neighbours; commit 48e95c4 places such neighbours again, and
+make, started again in the same checkout, redid the ECO stage and the
+steps after it. Sign-off's first start found no locked limits beside the
+checkout, so it was stopped after four minutes and started again with
+them in place. The run record (runs/r14_eco_read_back.rst) gives the
+details.
 
-| Figure | Release 1.1 (r12) | Run r13 | Source |
-|---|---|---|---|
-| Setup after placement | +0.506 ns | +0.494 ns | flow |
-| Setup after clock tree | +0.306 ns | +0.305 ns | flow |
-| Hold after clock tree, slow and fast | +0.232 and +0.100 ns | +0.202 and +0.099 ns | flow |
-| Setup on global routes | -0.009 ns | +0.011 ns | flow |
-| Setup on extraction before the ECO | -0.161 ns | -0.289 ns | ECO stage |
-| Setup after the ECO, extracted | +0.012 ns | -0.222 ns, TNS -2.601 ns (missed) | finish, signoff slack |
-| Hold after the ECO, worst corner | +0.027 ns | +0.037 ns (fast) | finish, signoff slack |
-| Clock pin slew, typical | 189.7 ps at 5 pins | 57.8 ps, no pin over 150 ps | signoff clocks |
-| Port registers from the mean | 0.132 ns (record, slow) | 0.186 ns (record, slow), pixel 0.064 ns | make clock-report, signoff clocks |
-| Clock skew, clk, slow | 1.187 ns | 0.516 ns | make clock-report |
-| Layer RC, worst layer | TopMetal1 -12.3% | Metal4 -2.9% | make rc-correlation |
-| Endpoints beyond 0.25 ns (of 500) | 83 against sign-off, 17 against extraction before the ECO | 97 against extraction before the ECO | make rc-correlation |
-| Cell area | 930,450 um2 | 936,025 um2 | make clock-report |
-| Power, workload (estimate) | 36.7 mW | 37.6 mW | signoff power |
-| Sign-off verdict | SIGNOFF OPEN (clocks) | SIGNOFF OPEN (slack) | signoff run |
+Sign-off (`signoff run signoff/yalu_seg.toml -j 12 --record`, excerpt in
+runs/excerpts/r14_signoff.txt, figures in runs/signoff.csv) gave SIGNOFF
+PASS with 29 checks passed and none open. The own checks of
+`make signoff` ran after it in the same run: stage margins met at every stage (+0.494, +0.305 and
++0.064 ns); scan shift through all 8 chains, and a broken chain caught;
+four-state with 22,168 checks, and a missing reset caught; reset paths to
+the map SRAM (76 pins, setup +4.085 ns, hold +0.446 ns); the clock report
+at the slow and typical corners with its failure tests; the port path and
+power tables with their failure tests; and the RC correlation, whose
+layer half is met and whose endpoint half is missed (pending). The run's
+figures against release 1.1 and run r13 are listed below.
 
-Sign-off of r13 (`signoff run signoff/yalu_seg.toml -j 12 --record`,
-excerpt in runs/excerpts/r13_signoff.txt) gave SIGNOFF OPEN with 28 checks passed and slack open: setup
--0.222 ns at the slow corner in func mode, on 32 of 14,647 endpoints
-(TNS -2.601 ns), which the head's pending list holds (the row was added
-once the finish stage had reported the miss, before sign-off started).
-Clocks, electrical,
-DRC, LVS, IR drop, power (37.6 mW, an estimate), the mutants (30 of 30,
-control 19 of 20) and every other check passed. The own checks of
-`make signoff` were run on the same build, each as its make target, beside
-the sign-off run, and the make run was stopped after sign-off: stage
-margins met at placement and after the clock tree and missed after
-routing (-0.222 ns); scan shift through all 8 chains, and a broken chain
-caught; four-state, and a missing reset caught; reset paths to the map
-SRAM (76 pins, setup +4.085 ns, hold +0.446 ns); the clock report at the
-slow and typical corners with its failure tests (3 of 3 each, side by
-side); the RC correlation (layer half met, endpoint half missed) with its
-failure test (2 of 2); the port path and power tables with their failure
-tests.
+| Figure | Release 1.1 (r12) | Run r13 | Release 1.2 (r14) | Source |
+|---|---|---|---|---|
+| Setup on extraction before the ECO | -0.161 ns | -0.289 ns | -0.289 ns | ECO stage |
+| ECO round 1: setup repaired before routing | n/a | +0.168 ns on the estimate | +0.201 ns, the same on the extraction read back | ECO stage |
+| Setup after the ECO, extracted | +0.012 ns | -0.222 ns | +0.064 ns | finish, signoff slack |
+| Hold after the ECO, worst corner | +0.027 ns | +0.037 ns | +0.033 ns (fast corner, both modes) | finish, signoff slack |
+| Clock pin slew, typical | 189.7 ps at 5 pins | 57.8 ps | 58.4 ps | make clock-report, signoff clocks |
+| Clock skew, clk, slow | 1.187 ns | 0.516 ns | 0.473 ns | make clock-report |
+| Cell area | 930,450 um2 | 936,025 um2 | 937,009 um2 | signoff |
+| Power, workload (estimate) | 36.7 mW | 37.6 mW | 37.6 mW | signoff power |
+| Sign-off verdict | SIGNOFF OPEN (clocks) | SIGNOFF OPEN (slack) | SIGNOFF PASS | signoff run |
+
+Release 1.1 (tag `v1.1`, run r12) and release 1.0 (tag `v1.0`, run r11)
+are superseded. Run r13 (runs/r13_gate_groups_and_correlation.rst) closed
+the clock slew and missed setup after its ECO, and was not released.
 
 ## Flow deliverables
 
@@ -226,7 +191,7 @@ Each deliverable below is built from committed files by the command given.
 |---|---|---|
 | Technology set-up: kit views, don't-use list with a reason for each cell, clock-tree buffers (`sg13g2_buf_2/4/8`, root `buf_16`, for Liberty's fanout limit of 8), hold cells (delay cells and `buf_1/2`, kept from synthesis and setup repair), tie cells, fill cells (no decap after routing, which breaks spacing), tracks and layer adjustments | generator `flow/tech/make_tech.tcl`, output `build/tech/tech.tcl` | `make tech` |
 | Layer RC table of this block (per-layer R and C, per-corner scaling, via R, estimate before global routing, pin access wire) | `flow/yalu_seg/layer_rc.tcl`, generated by `flow/reports/rc_correlation.tcl` | `make layer-rc RC_RUN=... RC_COMMIT=...` on a routed and signed-off build |
-| RC correlation record (per-layer table and endpoint comparison) | `runs/excerpts/r12_rc_correlation.txt`, `runs/r12_clock_branches_and_eco.rst` | `make rc-correlation` |
+| RC correlation record (per-layer table and endpoint comparison) | `runs/excerpts/r14_rc_correlation.txt`, `runs/r14_eco_read_back.rst` | `make rc-correlation` |
 | Hand-off views: GDS with the kit's cells and SRAMs merged, netlist with and without supply pins, LEF abstract, Liberty and SPEF for the slow, typical and fast corners, SDC for `func` and `shift` standing alone, each read back, and the Liberty model's port slacks against the flat block | `build/yalu_seg/handoff/` | `make handoff` (and `make handoff-fails`) |
 | Integration notes and the generators of their tables (outline, pins, grid, clocks, chains, parasitics from the final database; worst port paths and power by part from sign-off's folder) | `doc/integration.rst`, `flow/reports/integration_tables.tcl`, `flow/reports/port_paths.py`, `flow/reports/power_parts.py` | `make integration-tables INTEGRATION_RUN=...`, `make port-paths`, `make power-parts` |
 
