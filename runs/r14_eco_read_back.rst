@@ -164,7 +164,33 @@ largest 0.447 ns). Its endpoint half stays pending after three attempts
 (r11, r12, r13). The timing of the final database reproduced sign-off's
 slack on its 500 worst endpoints exactly. Its failure tests passed 2 of 2.
 
-5. Not run
+5. Clock nets with a non-default rule
+=====================================
+
+The endpoint half reads each clock-tree stage 5 to 10% slow on global
+routes. The tree builder gives 322 of the 1,970 clock nets a non-default
+rule with wider spacing, and the estimate takes every wire at the layer
+table's average (Metal2 to Metal5: 0.137, 0.182, 0.157 and 0.178 fF/um).
+Extraction of r14's ``route.odb`` with one resistor a wire shape (nominal
+corner), split by net class, gives the capacitance per micron below.
+
+======  ==============  =============  ===================  =========
+Layer   Signal (fF/um)  Clock (fF/um)  Clock, rule (fF/um)  Rule (um)
+======  ==============  =============  ===================  =========
+Metal2  0.137           0.135          0.111                11,479
+Metal3  0.176           0.177          0.120                29,078
+Metal4  0.164           0.150          0.124                4,333
+Metal5  0.185           0.173          0.121                1,519
+======  ==============  =============  ===================  =========
+
+Nets under the rule carry 19 to 34% less capacitance per micron than the
+table gives them, at the same resistance. This is the likely cause
+of the slow clock stages, and the next attempt on the endpoint half is a
+layer table of their own for those nets (or a tree without the rule),
+judged at global route. It needs a new run from placement on, which did
+not fit in this one.
+
+6. Not run
 ==========
 
 The third ECO round was not exercised, since the second round found

@@ -112,8 +112,12 @@ or an own check judges it:
   from extraction before the ECO by more than 0.25 ns in r14 (the same
   routed block as r13; 17 in r12 on that basis), after three attempts.
   Global routes read each clock-tree stage 5 to 10% slow, and data stages
-  slower than 0.8 ns differ by 0.1 to 0.2 ns each. `make signoff` ends
-  with a failed status for this item alone.
+  slower than 0.8 ns differ by 0.1 to 0.2 ns each. The 322 clock nets
+  under the tree builder's non-default rule extract 19 to 34% less
+  capacitance per micron than the layer table gives them, the likely
+  cause of the slow clock stages and the basis of the next attempt (run
+  record r14, section 5). `make signoff` ends with a failed status for
+  this item alone.
 - The seven-cycle label-write limit is not held in four cases that the
   review table lists (rows 12 to 15), and once the label table is full the
   timing of the input and the output decides which runs take the overflow
