@@ -14,8 +14,8 @@ block is one flat level, `yalu_seg`, in IHP SG13G2 with nine kit SRAMs, at
 
 **Status: signed off (SIGNOFF PASS), release 1.2.** Release 1.2 (section
 below) is the block of run r14: `make THREADS=12 signoff` from an empty
-`build/` gave SIGNOFF PASS, with every check of the sign-off command
-passed, setup +0.064 ns and hold +0.033 ns on extraction at the worst
+`build/`, continued once after a fix to the ECO stage's placement check,
+gave SIGNOFF PASS, with every check of the sign-off command passed, setup +0.064 ns and hold +0.033 ns on extraction at the worst
 corner, routed with no DRC violation and no antenna net, LVS clean. Every
 own check of `make signoff` passes but one half of the RC correlation:
 97 of the 500 worst setup endpoints lie more than 0.25 ns from extraction
