@@ -184,11 +184,23 @@ Metal5  0.185           0.173          0.121                1,519
 ======  ==============  =============  ===================  =========
 
 Nets under the rule carry 19 to 34% less capacitance per micron than the
-table gives them, at the same resistance. This is the likely cause
-of the slow clock stages, and the next attempt on the endpoint half is a
-layer table of their own for those nets (or a tree without the rule),
-judged at global route. It needs a new run from placement on, which did
-not fit in this one.
+table gives them, at the same resistance.
+
+Their effect on the endpoint half was tried on r14's ``grt.odb``: the
+global-route estimate was written as SPEF, the clock nets' parasitics were
+replaced by those of the extraction of ``route.odb`` (slow corner), and
+the 500 worst endpoints were timed again. The estimate read back from its
+own SPEF did not reproduce the flow's estimate (mean difference +0.356 ns
+against +0.122 ns, 388 endpoints beyond 0.25 ns), so only the change is
+read from it: the extracted clock moved single endpoints by -0.103 to
++0.157 ns, with a mean of +0.003 ns (393 beyond 0.25 ns). The rule's
+clock nets thus spread the endpoints but do not make the mean offset,
+which lies in the data nets. Re-estimating the data nets one at a time
+after reading the clock's SPEF (``est::estimate_parasitic_net``) was also
+tried and gave +0.745 ns with no clock change at all, so that route was
+dropped. The next attempt on the endpoint half starts from the data
+stages that switch in 0.8 ns or more (section 4 of the r13 record) and
+needs a new run from placement on, which did not fit in this one.
 
 6. Not run
 ==========

@@ -114,10 +114,11 @@ or an own check judges it:
   Global routes read each clock-tree stage 5 to 10% slow, and data stages
   slower than 0.8 ns differ by 0.1 to 0.2 ns each. The 322 clock nets
   under the tree builder's non-default rule extract 19 to 34% less
-  capacitance per micron than the layer table gives them, the likely
-  cause of the slow clock stages and the basis of the next attempt (run
-  record r14, section 5). `make signoff` ends with a failed status for
-  this item alone.
+  capacitance per micron than the layer table gives them, but with their
+  extracted parasitics in place single endpoints moved by -0.10 to
+  +0.16 ns and the mean hardly at all, so the mean offset lies in the
+  data nets (run record r14, section 5). `make signoff` ends with a
+  failed status for this item alone.
 - The seven-cycle label-write limit is not held in four cases that the
   review table lists (rows 12 to 15), and once the label table is full the
   timing of the input and the output decides which runs take the overflow
