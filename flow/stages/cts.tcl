@@ -24,9 +24,10 @@ read_constraints
 # Electrical repair
 # ----------------------------------------------------------------------------
 # The flow reads the func SDC with scan_en and scan_mode free, so this pass
-# also keeps their buffer trees within the fanout limit.
+# also keeps their buffer trees within the fanout limit. Slew is held to
+# 0.5 ns, as at placement.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 80
 
 # ----------------------------------------------------------------------------
 # Setup and hold repair

@@ -58,8 +58,14 @@ if {[env_or FLOW_STOP_AFTER ""] eq "gpl"} {
 # ----------------------------------------------------------------------------
 # Electrical repair
 # ----------------------------------------------------------------------------
+# Slew is held to 0.5 ns (80% under Liberty's 2.5 ns), here and after the
+# tree and on global routes. On the 500 worst paths of r14's routed block,
+# stages that switched slower than that on global routes took 0.06 to
+# 0.17 ns more on extraction on average, because a weak driver turns each
+# percent of a long net's capacitance error into delay, and their nets,
+# where the wiring is densest, extracted 9 to 21% over the estimate.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 80
 
 # ----------------------------------------------------------------------------
 # Setup repair

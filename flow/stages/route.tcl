@@ -46,13 +46,14 @@ proc reroute_moved_cells {} {
 
 # Global routes read long wires over the macro rows short (TopMetal1 -14.9%
 # against extraction in r11, where two buffers drove 349 fF against 300), so
-# capacitance is repaired with a fifth in hand. Slew is repaired to 1.0 ns,
-# 60% under Liberty's 2.5 ns: in r12, 365 drivers had more on global routes,
-# and stages that slow took 0.12 to 0.20 ns more on extraction than on the
-# global routes, which put 17 of the 500 worst endpoints more than 0.25 ns
-# from extraction (a stage's error grows with its delay).
+# capacitance is repaired with a fifth in hand. Slew is repaired to 0.5 ns,
+# 80% under Liberty's 2.5 ns, as at placement: a stage's error against
+# extraction grows with its delay. In r12, with 2.5 ns, stages slower than
+# 1.0 ns took 0.12 to 0.20 ns more on extraction; in r14, with 1.0 ns,
+# stages slower than 0.5 ns on global routes still took 0.06 to 0.17 ns
+# more on average.
 estimate_parasitics -global_routing
-repair_design -cap_margin 20 -slew_margin 60
+repair_design -cap_margin 20 -slew_margin 80
 reroute_moved_cells
 
 # Setup repair may buffer here, since the block's own layer table makes
