@@ -172,3 +172,58 @@ proc check_stage_margin {stage margin} {
     write_db $::flow(block)/$stage.failed.odb
     error "flow: $stage missed its margin; database kept as $stage.failed.odb"
 }
+
+# ----------------------------------------------------------------------------
+# Legalization beside fixed pin registers
+# ----------------------------------------------------------------------------
+# The pin registers stand FIRM at their pins, and a repair can size one up
+# in place, over its neighbour, where legalization cannot move it (r13:
+# u_rec_fifo.hold_record[33] to sdfrbpq_2 over hold_record[32] on global
+# routes; r14: hold_record[59] and [60] over two hold buffers in the ECO;
+# r15: u_labeler.lbl1_word[19] and [28] and hold_record[33] at placement,
+# once slew was held to 0.5 ns). Every overlap in a row that involves a
+# fixed cell is found here: of a fixed and a placed cell the placed one
+# moves, of two fixed cells both do.
+proc fixed_overlaps {block} {
+    set rows {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ni {FIRM PLACED} || [[$inst getMaster] isBlock]} continue
+        if {![string match CORE* [[$inst getMaster] getType]]} continue
+        set box [$inst getBBox]
+        dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$inst getName] [$inst getPlacementStatus]]
+    }
+    set names {}
+    dict for {row cells} $rows {
+        set previous {}
+        foreach cell [lsort -integer -index 0 $cells] {
+            if {[llength $previous] && [lindex $cell 0] < [lindex $previous 1]} {
+                set pair [list $previous $cell]
+                set fixed [lmap entry $pair { expr {[lindex $entry 3] eq "FIRM"} }]
+                if {[lsearch $fixed 1] >= 0} {
+                    foreach entry $pair isfixed $fixed {
+                        if {!$isfixed || [lsearch $fixed 0] < 0} { dict set names [lindex $entry 2] [lindex $entry 3] }
+                    }
+                }
+            }
+            if {![llength $previous] || [lindex $cell 1] > [lindex $previous 1]} { set previous $cell }
+        }
+    }
+    return $names
+}
+
+# Detailed placement that first frees the cells over fixed cells, and fixes
+# them again where legalization put them. Stops if an overlap is left.
+proc legalize_placement {} {
+    set block [ord::get_db_block]
+    set overlaps [fixed_overlaps $block]
+    if {[dict size $overlaps]} {
+        puts "flow: cells placed again off fixed cells: [join [dict keys $overlaps] {, }]"
+    }
+    dict for {name status} $overlaps { [$block findInst $name] setPlacementStatus PLACED }
+    detailed_placement
+    dict for {name status} $overlaps { [$block findInst $name] setPlacementStatus $status }
+    set remaining [fixed_overlaps $block]
+    if {[dict size $remaining]} {
+        error "flow: cells still over fixed cells after legalization: [join [dict keys $remaining] {, }]"
+    }
+}

@@ -41,14 +41,14 @@ repair_timing -hold -hold_margin 0.10 -setup_margin $cts(margin)
 # ----------------------------------------------------------------------------
 # Detailed placement
 # ----------------------------------------------------------------------------
-detailed_placement
+legalize_placement
 
 # The first setup pass can stop short on clock gate enables, whose gates
 # are clocked about 1.2 ns ahead of their registers. A second pass on the
 # legal placement finishes them with a few resized cells.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin [expr {$cts(margin) + 0.05}]
-detailed_placement
+legalize_placement
 global_connect
 
 set folder [report_dir cts]

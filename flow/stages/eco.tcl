@@ -187,42 +187,9 @@ proc legalize_changed {block before padding {released {}}} {
     return $moving
 }
 
-# The pin registers stand FIXED at their pins, and the repair on global
-# routes can size one up in place, over its neighbour, where legalization
-# cannot move it (r13: u_rec_fifo.hold_record[33] to sdfrbpq_2 over
-# hold_record[32]; r14: hold_record[59] and [60] over the hold buffers
-# hold29014 and hold29891 in its first round). The route stage hands such
-# overlaps on, and the ECO's own repair can make them too. Every
-# overlap in a row that involves a fixed cell is found here: of a fixed
-# and a placed cell the placed one moves, of two fixed cells both do. The
-# first round legalizes them with its changed cells and fixes the pin
-# registers again.
-proc fixed_overlaps {block} {
-    set rows {}
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] ni {FIRM PLACED} || [[$inst getMaster] isBlock]} continue
-        if {![string match CORE* [[$inst getMaster] getType]]} continue
-        set box [$inst getBBox]
-        dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$inst getName] [$inst getPlacementStatus]]
-    }
-    set names {}
-    dict for {row cells} $rows {
-        set previous {}
-        foreach cell [lsort -integer -index 0 $cells] {
-            if {[llength $previous] && [lindex $cell 0] < [lindex $previous 1]} {
-                set pair [list $previous $cell]
-                set fixed [lmap entry $pair { expr {[lindex $entry 3] eq "FIRM"} }]
-                if {[lsearch $fixed 1] >= 0} {
-                    foreach entry $pair isfixed $fixed {
-                        if {!$isfixed || [lsearch $fixed 0] < 0} { dict set names [lindex $entry 2] [lindex $entry 3] }
-                    }
-                }
-            }
-            if {![llength $previous] || [lindex $cell 1] > [lindex $previous 1]} { set previous $cell }
-        }
-    }
-    return $names
-}
+# The overlaps of fixed pin registers that a repair sized up in place are
+# found by fixed_overlaps (flow/lib/common.tcl). The ECO legalizes them with
+# its changed cells and fixes the pin registers again.
 
 # The router writes its markers every five iterations. A routing attempt
 # that ends with markers routes again the nets that they name, with those

@@ -77,14 +77,14 @@ repair_timing -setup -setup_margin [expr {$place(margin) + 0.05}]
 # ----------------------------------------------------------------------------
 # Detailed placement
 # ----------------------------------------------------------------------------
-detailed_placement
+legalize_placement
 
 # The first pass stops short on the attribute merge, whose select flops
 # drive long nets before legalization. A second pass on the legal placement
 # finishes it with a few resized cells.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin [expr {$place(margin) + 0.05}]
-detailed_placement
+legalize_placement
 optimize_mirroring
 global_connect
 

@@ -40,7 +40,7 @@ check_antennas -report_file $folder/antenna_grt.rpt
 # only the nets they touch are routed again.
 proc reroute_moved_cells {} {
     global_route -start_incremental
-    detailed_placement
+    legalize_placement
     global_route -end_incremental
 }
 
@@ -153,10 +153,10 @@ if {$antenna_nets} {
 # Fill
 # ----------------------------------------------------------------------------
 # Fill cells only, because decap placed after routing breaks spacing to wires.
-# A pin register that the repair on global routes sized up in place can
-# overlap its fixed neighbour (r13), and only the ECO stage, which routes
-# moved cells again, can legalize it, so with the ECO stage on a failed
-# placement check is left to it, and its own check must pass.
+# The repair's legalization frees cells over fixed pin registers
+# (legalize_placement), so the check is expected to pass here. With the
+# ECO stage on, a failed placement check is still left to it, whose own
+# check must pass.
 filler_placement $tech(fill_cells)
 if {[catch {check_placement -verbose -report_file_name $folder/check_placement.rpt} message]} {
     if {!$eco_on} { error $message }
