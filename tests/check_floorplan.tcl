@@ -375,6 +375,13 @@ proc clock_port {inst} {
 }
 
 # Loads of a net, looking through the buffers that repair puts on long nets
+# and the delay cells of hold repair (r14's final database has a
+# sg13g2_dlygate4sd3_1 behind scan_in[0]). Inverters are not looked
+# through, since a chain must not invert.
+proc is_chain_repeater {inst} {
+    set master [[$inst getMaster] getName]
+    return [expr {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate4sd*_1 $master]}]
+}
 proc loads_through_buffers {net} {
     set found {}
     set nets [list $net]
@@ -383,7 +390,7 @@ proc loads_through_buffers {net} {
         foreach iterm [$current getITerms] {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
-            if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            if {[is_chain_repeater $inst]} {
                 set output [[$inst findITerm X] getNet]
                 if {$output ne "NULL"} { lappend nets $output }
             } else {
