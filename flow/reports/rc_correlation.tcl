@@ -349,10 +349,16 @@ foreach net [$block getNets] {
 if {$routed_nets == 0} { error "$grt_db holds no global routes" }
 
 # route_layer_lengths also counts, for every pin, the distance from the pin
-# to the centre of its gcell on the layer above it (3.6 um a pin on 7.2 um
-# gcells), which no routed wire follows. The layers are judged on the route
-# segments, plus the detailed router's pin access wire on the lowest signal
-# layer, whose length a pin the layer table gives. The pin term is listed.
+# to the centre of its gcell on the lowest signal layer (about 3 um a pin on
+# 7.2 um gcells), and the estimate on global routes gives that stub the
+# layer's wire R and C, as it does the route segments: on r14's grt.odb the
+# estimate's net capacitance equals these lengths times the table's
+# capacitance to within 0.1 pF of 790 pF. The layers are therefore judged
+# on the lengths that the estimate uses, and the route segments and the
+# stubs are listed apart. Until r14 this check put a modelled pin access
+# wire of 0.663 um a pin in place of the stubs, and so judged a figure that
+# the estimate does not use (Metal2 +1.1% on r14's block, where the
+# estimate gives +72%).
 # The segment file writes most net names without the database's escapes
 set net_types {}
 foreach net [$block getNets] {
@@ -402,18 +408,13 @@ set scene [sta::cmd_scene]
 set rows {}
 set total_estimate 0.0
 set total_extracted 0.0
-set pin_access {}
-if {[info exists ::pin_access_wire]} { set pin_access $::pin_access_wire }
-if {[llength $pin_access] != 2 || ![string is double -strict [lindex $pin_access 1]]} {
-    fault "the layer table $flow(layer_rc) gives no pin access wire (set ::pin_access_wire {LAYER UM})"
-    set pin_access [list [lindex $judged 0] 0.0]
-}
 foreach name $tech(routing_layers) {
+    set segments 0.0
+    if {[info exists wire_length($name)]} { set segments [ord::dbu_to_microns $wire_length($name)] }
     set microns 0.0
-    if {[info exists wire_length($name)]} { set microns [ord::dbu_to_microns $wire_length($name)] }
-    set pin_microns 0.0
-    if {$name eq [lindex $pin_access 0]} { set pin_microns [expr {$cell_pins * [lindex $pin_access 1]}] }
-    set microns [expr {$microns + $pin_microns}]
+    if {[info exists grt_length($name)]} { set microns [ord::dbu_to_microns $grt_length($name)] }
+    set stubs [expr {$microns - $segments}]
+    if {$stubs < -1.0} { error [format "%s: the estimate's length %.0f um is shorter than its route segments %.0f um" $name $microns $segments] }
     set estimate [expr {$microns * [est::layer_capacitance [$technology findLayer $name] $scene] * 1e6}]
     lassign [extracted $name] length - capacitance
     set capacitance [expr {$capacitance * $c_scale($corner)}]
@@ -437,7 +438,7 @@ foreach name $tech(routing_layers) {
         fault [format "%s wire capacitance %.2f pF estimated against %.2f pF extracted (%s%%), limit %.0f%%" \
                    $name $estimate $capacitance $difference [expr {100 * $cap_limit}]]
     }
-    lappend rows [list $name $microns $pin_microns $length $estimate $capacitance $difference $verdict]
+    lappend rows [list $name $segments $stubs $length $estimate $capacitance $difference $verdict]
 }
 if {$total_extracted <= 0} { error "the extraction holds no wire capacitance" }
 
@@ -496,7 +497,12 @@ if {$outside} {
 # shorter on Metal4 and Metal5, so a table per routed micron read
 # TopMetal1 12.3% short. The ratios are the same in the next run only if
 # this table is stable, which the stability rows below show. Metal1 carries
-# no signal route, so it keeps the technology LEF's values.
+# no signal route, so it keeps the technology LEF's values. The lowest
+# signal layer is divided by its routed length, the route segments and the
+# detailed router's pin access wires, while the estimate gives that layer
+# the route segments and a stub from each pin to its gcell centre: the
+# estimate then reads that layer high by the stubs (Metal2 +72% on r14's
+# block), which the layer half above judges.
 # Each corner that sign-off scales gets the scaled wire RC of its own, in
 # sessions that define that corner. The estimates before global routing
 # weight each layer by the length that global routing gives it, separately
@@ -627,14 +633,15 @@ foreach channel [list stdout $report] {
     puts $channel [format "Extraction at the %s corner: nominal capacitance times %.3f, as sign-off scales it" \
                        $corner $c_scale($corner)]
     puts $channel ""
-    puts $channel [format "Cell pins %d, pin access wire %.3f um a pin on %s from the flow's table" \
-                       $cell_pins [lindex $pin_access 1] [lindex $pin_access 0]]
+    set stub_total [tcl::mathop::+ {*}[lmap row $rows { lindex $row 2 }]]
+    puts $channel [format "Cell pins %d; the estimate's pin stubs, %.0f um in all, %.2f um a cell pin" \
+                       $cell_pins $stub_total [expr {$stub_total / $cell_pins}]]
     puts $channel ""
-    puts $channel [format "%-10s %12s %10s %12s %11s %11s %9s  %s" Layer "GRT (um)" "Pins (um)" "Routed (um)" \
+    puts $channel [format "%-10s %12s %10s %12s %11s %11s %9s  %s" Layer "Segm. (um)" "Stubs (um)" "Routed (um)" \
                        "Est. (pF)" "Extr. (pF)" "Diff (%)" Verdict]
     foreach row $rows {
-        lassign $row name microns pin_microns length estimate capacitance difference verdict
-        puts $channel [format "%-10s %12.0f %10.0f %12.0f %11.2f %11.2f %9s  %s" $name $microns $pin_microns \
+        lassign $row name segments stubs length estimate capacitance difference verdict
+        puts $channel [format "%-10s %12.0f %10.0f %12.0f %11.2f %11.2f %9s  %s" $name $segments $stubs \
                            $length $estimate $capacitance $difference $verdict]
     }
     puts $channel [format "%-10s %12s %10s %12s %11.2f %11.2f %9s" Total "" "" "" $total_estimate $total_extracted \
@@ -676,7 +683,7 @@ puts $record "==========  ==========  ==========  =========  ==========="
 puts $record "Layer       Est. (pF)   Extr. (pF)  Diff (%)   Verdict"
 puts $record "==========  ==========  ==========  =========  ==========="
 foreach row $rows {
-    lassign $row name microns pin_microns length estimate capacitance difference verdict
+    lassign $row name segments stubs length estimate capacitance difference verdict
     puts $record [format "%-10s  %10.2f  %10.2f  %9s  %s" $name $estimate $capacitance $difference $verdict]
 }
 puts $record [format "%-10s  %10.2f  %10.2f  %9s" Total $total_estimate $total_extracted $total_difference]
