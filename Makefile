@@ -241,6 +241,7 @@ signoff:
 	$(MAKE) clock-report CLOCK_DB=$(BLOCK)/final.odb CLOCK_SPEF=$(BUILD)/signoff/$(DESIGN) || status=1; \
 	$(MAKE) clock-report CLOCK_DB=$(BLOCK)/final.odb CLOCK_SPEF=$(BUILD)/signoff/$(DESIGN) CLOCK_CORNER=typical || status=1; \
 	$(MAKE) reset-paths RESET_DB=$(BLOCK)/final.odb || status=1; \
+	$(MAKE) check-floorplan CHECK_DB=$(BLOCK)/final.odb || status=1; \
 	$(MAKE) rc-correlation || status=1; \
 	$(MAKE) port-paths || status=1; \
 	$(MAKE) power-parts || status=1; \
