@@ -40,19 +40,20 @@ check_antennas -report_file $folder/antenna_grt.rpt
 # only the nets they touch are routed again.
 proc reroute_moved_cells {} {
     global_route -start_incremental
-    detailed_placement
+    legalize_placement
     global_route -end_incremental
 }
 
 # Global routes read long wires over the macro rows short (TopMetal1 -14.9%
 # against extraction in r11, where two buffers drove 349 fF against 300), so
-# capacitance is repaired with a fifth in hand. Slew is repaired to 1.0 ns,
-# 60% under Liberty's 2.5 ns: in r12, 365 drivers had more on global routes,
-# and stages that slow took 0.12 to 0.20 ns more on extraction than on the
-# global routes, which put 17 of the 500 worst endpoints more than 0.25 ns
-# from extraction (a stage's error grows with its delay).
+# capacitance is repaired with a fifth in hand. Slew is repaired to 0.5 ns,
+# 80% under Liberty's 2.5 ns, as at placement: a stage's error against
+# extraction grows with its delay. In r12, with 2.5 ns, stages slower than
+# 1.0 ns took 0.12 to 0.20 ns more on extraction; in r14, with 1.0 ns,
+# stages slower than 0.5 ns on global routes still took 0.06 to 0.17 ns
+# more on average.
 estimate_parasitics -global_routing
-repair_design -cap_margin 20 -slew_margin 60
+repair_design -cap_margin 20 -slew_margin 80
 reroute_moved_cells
 
 # Setup repair may buffer here, since the block's own layer table makes
@@ -152,10 +153,10 @@ if {$antenna_nets} {
 # Fill
 # ----------------------------------------------------------------------------
 # Fill cells only, because decap placed after routing breaks spacing to wires.
-# A pin register that the repair on global routes sized up in place can
-# overlap its fixed neighbour (r13), and only the ECO stage, which routes
-# moved cells again, can legalize it, so with the ECO stage on a failed
-# placement check is left to it, and its own check must pass.
+# The repair's legalization frees cells over fixed pin registers
+# (legalize_placement), so the check is expected to pass here. With the
+# ECO stage on, a failed placement check is still left to it, whose own
+# check must pass.
 filler_placement $tech(fill_cells)
 if {[catch {check_placement -verbose -report_file_name $folder/check_placement.rpt} message]} {
     if {!$eco_on} { error $message }
