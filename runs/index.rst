@@ -35,6 +35,7 @@ r11    Release 1.0, RTL ee1f59d     det. route  -0.223    -2.347   -0.284    0  
 r12    Clock branches, ECO rounds   ECO         +0.012    0.000    +0.027    0           0      930,450
 r13    Gate groups, RC reference    ECO         -0.222    -2.601   +0.037    0           0      936,025
 r14    ECO read-back, sign-off      ECO         +0.064    0.000    +0.033    0           0      937,009
+r15    Slew 0.5 ns, sign-off        ECO         +0.156    0.000    +0.052    0           0      954,532
 =====  ===========================  ==========  ========  =======  ========  ==========  =====  ===============
 
 2. Records
@@ -56,3 +57,4 @@ The records below give the cause and the fix of each decision.
 * r13_gate_groups_and_correlation.rst: clock gate groups and gate repeaters, the RC reference before the ECO, setup lost in the ECO
 * r14_eco_read_back.rst: the ECO's setup repair read back on extraction, fixed pin registers kept clear, release 1.2 signed off
 * r14_estimate_density.rst: the global-route estimate against extraction on r14's databases, the layer half judged on the estimate's own lengths (Metal2 +72%), and coupling by region as the cause of the endpoint offset (scripts in r14_estimate/)
+* r15_slew_limit.rst: slew held to 0.5 ns before routing and legalization beside fixed pin registers, setup met on extraction without the ECO's repair, release 1.3 signed off, the RC correlation's endpoint offset moved from +0.122 to -0.208 ns

@@ -87,9 +87,10 @@ def pairs(folder):
             start = [n for n in names if n == path['sp'] or n.startswith(path['sp'] + '/')]
             if not start:
                 fail('no start pin for %s' % path['sp'])
-            handle.write('report_checks -path_delay max -from [get_pins -quiet {%s}] -to [get_pins {%s}] '
+            kind = 'get_pins' if '/' in start[0] else 'get_ports'
+            handle.write('report_checks -path_delay max -from [%s {%s}] -to [get_pins {%s}] '
                          '-fields {slew capacitance} -format full_clock_expanded -digits 4 >> $out/grt500.rpt\n'
-                         % (start[0], names[-1]))
+                         % (kind, start[0], names[-1]))
     print('compare: wrote %s/pairs.tcl' % folder)
 
 
