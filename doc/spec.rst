@@ -593,7 +593,8 @@ rewrite), which must close in one 8.70 ns cycle.
 
 The constraints of the two modes contain 22 timing exceptions. Each of them
 is listed below with the number of endpoints it covered at the slow corner
-in sign-off run r14.
+in sign-off run r14. Sign-off of run r15 gives the same total of 9,332
+excepted endpoints, and its rows were not counted again.
 
 ======  =========================  ============  =========  ==============================
 Mode    Exception                  Paths         Endpoints  Reason

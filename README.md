@@ -10,17 +10,20 @@ APB slave on its own clock loads the threshold map and reads the counters. The
 block is one flat level, `yalu_seg`, in IHP SG13G2 with nine kit SRAMs, at
 115 MHz.
 
-![Routed yalu_seg, run r14: macros dark, cells grey, Metal5 blue, TopMetal1 supply straps orange](runs/route.png)
+![Routed yalu_seg, run r15: macros dark, cells grey, Metal5 blue, TopMetal1 supply straps orange](runs/route.png)
 
-**Status: signed off (SIGNOFF PASS), release 1.2.** Release 1.2 (section
-below) is the block of run r14: `make THREADS=12 signoff` from an empty
-`build/`, continued once after a fix to the ECO stage's placement check,
-gave SIGNOFF PASS, with every check of the sign-off command passed, setup +0.064 ns and hold +0.033 ns on extraction at the worst
-corner, routed with no DRC violation and no antenna net, LVS clean. Every
-own check of `make signoff` passes but one half of the RC correlation:
-97 of the 500 worst setup endpoints lie more than 0.25 ns from extraction
-(the per-layer half is met within 2.9%). That item stays in
-`signoff/pending` after three attempts, with its figure and cause.
+**Status: signed off (SIGNOFF PASS), release 1.3.** Release 1.3 (section
+below) is the block of run r15: `make THREADS=12 signoff` gave SIGNOFF
+PASS, with every check of the sign-off command passed, setup +0.156 ns and
+hold +0.052 ns on extraction at the worst corner, routed with no DRC
+violation and no antenna net, LVS clean. Slew is held to 0.5 ns before
+routing, so setup is met on extraction straight from routing and the ECO
+stage changes nothing. Every own check of `make signoff` passes but the RC
+correlation, which misses both its halves: the estimate on global routes
+reads Metal2 72% high (a stub from every pin to its gcell centre), and 173
+of the 500 worst setup endpoints lie more than 0.25 ns from extraction.
+That item stays in `signoff/pending` after four attempts at the endpoints,
+with its figures and cause.
 
 The outline is fixed from the frozen RTL's synthesis: core 2,117.76 x
 1,326.78 um, die 2,137.92 x 1,349.46 um, die area 2,885,038 um2
@@ -31,71 +34,72 @@ The outline is fixed from the frozen RTL's synthesis: core 2,117.76 x
 ## Targets and results
 
 The specification's targets are compared below with the measured figures of
-run r14 (built from an empty `build/` in a clean checkout at twelve threads,
-from commit 3f1305c, with the ECO stage and the later steps at commit
-48e95c4; see the run record). Slacks are at the slow corner (1.08 V, 125 C)
+run r15 (built at twelve threads in a checkout of commit 174309d, on a
+copy of r14's build, whose synthesis it reused because its inputs had not
+changed; see the run record). Slacks are at the slow corner (1.08 V, 125 C)
 with 5% OCV and 0.26 ns setup uncertainty unless a row says otherwise.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Setup after placement | at least +0.45 ns | +0.494 ns | r14 |
-| Setup after clock tree | at least +0.25 ns | +0.305 ns | r14 |
-| Setup after routing, extracted | at least 0 ns | +0.064 ns, every corner and mode | r14, signoff slack |
-| Hold after routing, every corner | at least 0 ns | +0.033 ns (fast corner, both modes) at the worst corner | r14, signoff slack |
-| Hold after clock tree, slow and fast | at least 0 ns | +0.202 and +0.099 ns | r14 |
-| Pixel and ready registers | within 0.15 ns of the mean arrival | within 0.065 ns (slow) and 0.047 ns (typical) on the routed block | r14, make clock-report |
-| Port registers (sign-off) | within 0.5 ns of the mean | record registers within 0.199 ns (slow), pixel within 0.065 ns | r14, make clock-report and signoff clocks |
-| SRAM clock branch | about 0.5 ns early | 0.486 ns early (slow), 0.321 ns (typical) | r14, make clock-report |
-| Clock skew and insertion, clk | none | skew 0.473 ns, mean insertion 2.190 ns over 6,730 registers (slow) | r14, make clock-report |
-| Clock pin slew | 150 ps at the typical corner | 58.4 ps at the worst pin, none over | r14, make clock-report and signoff clocks |
-| Utilization | 52% at the start | 52.0% at the floorplan, 61.7% routed | r14 |
+| Setup after placement | at least +0.45 ns | +0.472 ns | r15 |
+| Setup after clock tree | at least +0.25 ns | +0.313 ns | r15 |
+| Setup after routing, extracted | at least 0 ns | +0.156 ns, every corner and mode | r15, signoff slack |
+| Hold after routing, every corner | at least 0 ns | +0.052 ns (fast corner, both modes) at the worst corner | r15, signoff slack |
+| Hold after clock tree, slow and fast | at least 0 ns | +0.183 and +0.098 ns | r15 |
+| Pixel and ready registers | within 0.15 ns of the mean arrival | within 0.078 ns (slow) and 0.053 ns (typical) on the routed block | r15, make clock-report |
+| Port registers (sign-off) | within 0.5 ns of the mean | record registers within 0.183 ns (slow), pixel within 0.078 ns | r15, make clock-report and signoff clocks |
+| SRAM clock branch | about 0.5 ns early | 0.488 ns early (slow), 0.323 ns (typical) | r15, make clock-report |
+| Clock skew and insertion, clk | none | skew 0.455 ns, mean insertion 2.190 ns over 6,730 registers (slow) | r15, make clock-report |
+| Clock pin slew | 150 ps at the typical corner | 51.8 ps at the worst pin, none over | r15, make clock-report and signoff clocks |
+| Utilization | 52% at the start | 52.0% at the floorplan, 62.3% routed | r15 |
 | Outline | 1.6:1 rectangle, die area at most 2,885,100 um2 | 2,117.76 x 1,326.78 um core, die area 2,885,038 um2 | floorplan of the frozen RTL |
-| Instances | planned 45,000, sign-off ceiling 67,500 | 45,146 at LABELS=128 (7,013 flops) | r14, signoff size |
-| Throughput | at most 576 cycles a line | 576 (bench_line_cycles) | r14, signoff bench |
-| Bench, gate-level runs | all runs pass | 16 of 16 bench items, 24 of 24 on RTL and both netlists | r14, signoff bench and gatesim |
-| Coverage | 90% lines and branches | pass, 3 of 3 items | r14, signoff coverage |
-| Mutants | 26 of 30, 14 of 20 | 30 of 30, control 19 of 20 (survivor 109, below) | r14, signoff mutants |
-| Equivalence, RTL match, crossings | pass | pass | r14, signoff |
-| Slew, capacitance, fanout, port buffers | Liberty limits, a buffer at every port | pass, 19 of 19 items | r14, signoff electrical |
-| Static IR drop | 3% per rail | 0.10% on VDD, 0.07% on VSS | r14, signoff ir |
-| LVS | no error | pass (the kit's SRAMs as black boxes) | r14, signoff lvs |
-| DRC | no violation | pass | r14, signoff drc |
-| Power, workload | none | 37.6 mW (typical corner, an estimate) | r14, signoff power |
-| Scan shift, every chain | pattern through all 8 chains | pass, 7,013 flops on 8 chains | r14, make scan-sim |
-| Control outputs after reset | never unknown (four-state) | pass: 22,168 checks, none unknown | r14, make four-state |
-| Reset paths to the map SRAM | timed at every corner | 76 pins, setup +4.085 ns, hold +0.446 ns | r14, make reset-paths |
-| Pin registers at their pins | within 90 um (own limit) | 946 registers, 72.7 um worst | r14, make check-floorplan on the placed database |
-| Layer RC correlation | 5% per layer, 0.25 ns on 500 endpoints | every layer within 2.9% (Metal4 -2.9%); mean +0.122 ns, 97 endpoints beyond 0.25 ns (missed, pending) | r14, make rc-correlation |
+| Instances | planned 45,000, sign-off ceiling 67,500 | 45,146 at LABELS=128 (7,013 flops) | r15, signoff size |
+| Throughput | at most 576 cycles a line | 576 (bench_line_cycles) | r15, signoff bench |
+| Bench, gate-level runs | all runs pass | 16 of 16 bench items, 24 of 24 on RTL and both netlists | r15, signoff bench and gatesim |
+| Coverage | 90% lines and branches | pass, 3 of 3 items | r15, signoff coverage |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, control 19 of 20 (survivor 109, below) | r15, signoff mutants |
+| Equivalence, RTL match, crossings | pass | pass | r15, signoff |
+| Slew, capacitance, fanout, port buffers | Liberty limits, a buffer at every port | pass, 19 of 19 items | r15, signoff electrical |
+| Static IR drop | 3% per rail | 0.11% on VDD, 0.07% on VSS | r15, signoff ir |
+| LVS | no error | pass (the kit's SRAMs as black boxes) | r15, signoff lvs |
+| DRC | no violation | pass | r15, signoff drc |
+| Power, workload | none | 37.5 mW (typical corner, an estimate) | r15, signoff power |
+| Scan shift, every chain | pattern through all 8 chains | pass, 7,013 flops on 8 chains | r15, make scan-sim |
+| Control outputs after reset | never unknown (four-state) | pass: 22,168 checks, none unknown | r15, make four-state |
+| Reset paths to the map SRAM | timed at every corner | 76 pins, setup +3.912 ns, hold +0.439 ns | r15, make reset-paths |
+| Pin registers at their pins | within 90 um (own limit) | 946 registers, 72.7 um worst | r15, make check-floorplan on the final database |
+| Layer RC correlation | 5% per layer, 0.25 ns on 500 endpoints | Metal2 +72.0% (pin stubs), the other layers within 1.9%; mean -0.208 ns, 173 endpoints beyond 0.25 ns (both missed, pending) | r15, make rc-correlation |
 
 ## Closed and open
 
-Closed, each in run r14 unless stated:
+Closed, each in run r15 unless stated:
 
-- Setup and hold on extraction at every corner and in both modes. The ECO
-  stage (on by default) repairs on an extraction of the routed block in up
-  to three rounds and routes its changes clean. Its setup repair swaps no
-  inputs, estimates the nets that it changes from their global routes,
-  and reads the extraction back after each pass, so the slack that it
-  repairs to is the slack of the extraction with its own changes (r13's
-  repair read +0.200 ns and -0.199 ns once the extraction was read back).
-  In r14 its first round took setup from -0.289 to +0.201 ns before
-  routing, routing took back 0.137 ns, and the second round found setup
-  at +0.064 ns and hold at +0.033 ns with nothing left to repair.
-- Fixed pin registers that a repair sizes up in place are kept at their
-  pins, and the cells under them are placed again (the ECO stage of r14
-  stopped at its placement check before this).
-- Clock-pin slew: 58.4 ps at the worst pin at the typical corner, none
-  over 150 ps (189.7 ps at 5 pins in release 1.1), from clock gate groups
-  split at gaps wider than 150 um and leaf repeaters at the tree builder's
-  200 um (run r13).
+- Setup and hold on extraction at every corner and in both modes, met
+  straight from routing (+0.156 ns and +0.052 ns). Slew is held to 0.5 ns
+  at placement, after the tree and on global routes, because on r14's
+  worst paths the stages slower than that carried 0.03 to 0.17 ns of error
+  each against extraction. The ECO stage (on by default) found nothing to
+  repair in its first round. Its setup repair swaps no inputs, estimates
+  the nets that it changes from their global routes and reads the
+  extraction back after each pass (r14 repaired -0.289 ns to +0.064 ns).
+- Fixed pin registers that a repair sizes up in place: every legalization
+  frees the cells over a fixed cell and fixes them again where they land
+  (12 cells at placement, 2 after the tree and 8 on global routes in r15),
+  so the route stage ends with a clean placement check and, in r15, no
+  antenna net (24, 1, 1 and 0 over its repair rounds), with or without
+  the ECO stage.
+- Clock-pin slew: 51.8 ps at the worst pin at the typical corner, none
+  over 150 ps, from clock gate groups split at gaps wider than 150 um and
+  leaf repeaters at the tree builder's 200 um (since run r13).
 - Capacitance: repair on global routes keeps a 20% capacitance margin,
   because global routes read the nets across the macro rows short, and the
   ECO stage sizes up any driver that extraction still finds over its limit.
 - Port skew: the record port logic hangs on a clock branch of its own from
   the clock pin, delayed to the register mean (Yalu-SEG specification,
-  section 10), so the record registers lie within 0.199 ns of the mean.
-- The per-layer RC correlation: every layer within 2.9% of extraction
-  (TopMetal1 -12.3% in r12).
+  section 10), so the record registers lie within 0.183 ns of the mean.
+- `make check-floorplan` traces scan chains through the hold repair's delay
+  cells too, so it judges the final database (42 of 42, all 7,013 flops
+  traced) and runs there within `make signoff`.
 - Mutant 25 is killed by the case `neighbour_labels` in run `specks`, in
   which labels that differ in one bit close at different line ends.
 - From release 1.0: the block's own layer RC table (`make layer-rc`), the
@@ -108,85 +112,84 @@ Closed, each in run r14 unless stated:
 Open, each in `signoff/pending` with its figure and cause where sign-off
 or an own check judges it:
 
-- The RC correlation's endpoint half: 97 of the 500 worst endpoints differ
-  from extraction before the ECO by more than 0.25 ns in r14 (the same
-  routed block as r13; 17 in r12 on that basis), after three attempts.
-  Global routes read each clock-tree stage 5 to 10% slow, and data stages
-  slower than 0.8 ns differ by 0.1 to 0.2 ns each. The 322 clock nets
-  under the tree builder's non-default rule extract 19 to 34% less
-  capacitance per micron than the layer table gives them, but with their
-  extracted parasitics in place single endpoints moved by -0.10 to
-  +0.16 ns and the mean hardly at all, so the mean offset lies in the
-  data nets (run record r14, section 5). `make signoff` ends with a
-  failed status for this item alone.
+- The RC correlation, both halves. The layer half was recorded as met
+  until r14 because the check judged a modelled pin access wire in place
+  of what the estimate uses: judged since r15 on the estimate's own
+  lengths, Metal2 reads +72.0%, since the estimate gives every pin a stub
+  to its gcell centre (3.7 um a cell pin) and the layer table divides
+  Metal2 by its routed length. The other layers are within 1.9%. The
+  endpoint half has missed four attempts, last r14 (97 beyond 0.25 ns,
+  mean +0.122 ns) and r15 (173, mean -0.208 ns). Timing the estimate and
+  extraction on the same paths (run records r14 estimate analysis and
+  r15) shows why: slow stages read fast (gone in r15), every fast stage
+  reads about 0.009 ns slow from the stubs, and long nets extract -23% to
+  +11% against the table by region, from coupling that a table per layer
+  cannot see. A table per micron of the estimate's own length meets the
+  layer half and, on r15's paths, reads them 0.188 ns fast with 74 beyond
+  0.25 ns. `make signoff` ends with a failed status for this item alone.
 - The seven-cycle label-write limit is not held in four cases that the
   review table lists (rows 12 to 15), and once the label table is full the
   timing of the input and the output decides which runs take the overflow
   label (Yalu-SEG specification, section 3).
-- Control mutant 109 survives (review row 28, which cannot change a port),
-  and review row 26 (65,536 lines) is not forced by the bench. The case
-  that kills mutant 25 assumes the allocation order of free labels and
-  does not check it.
+- Control mutant 109 survives (review row 28, which cannot change a port).
+  Sign-off sets such a mutant aside when it changes only an SRAM's pins
+  while idle, but its proof for 109 did not finish, so it stays a
+  survivor. Review row 26 (65,536 lines) is not forced by the bench. The
+  case that kills mutant 25 assumes the allocation order of free labels
+  and does not check it.
 - The hand-off Liberty model carries no OCV derate (`write_timing_model`
   leaves it out) and reads port setup better than the flat block
   (Yalu-SEG integration notes, section 8).
-- The route stage leaves antenna nets to the ECO stage when that runs
-  (45, then 7, 1 and 0 over its repair rounds in r14); with `ECO=0` it
-  still stops on any that are left, and on a fixed register that its
-  repair sized over a neighbour (the pair `u_rec_fifo.hold_record[32]`
-  and `[33]` in r13 and r14), which only the ECO stage places again.
-- `make check-floorplan` traces scan chains through direct connections,
-  so it judges the placed database (its default): on the final database
-  it stops at the buffers that repair put into chains (4 of 7,013 flops
-  traced in r14). The final netlist's chains are judged by `make scan-sim`.
+- With `ECO=0`, the route stage still stops on any antenna net that its
+  repair rounds leave (none in r15).
 
 The block is one flat level, so no flat timing across levels is needed.
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is the commit tagged `v1.2`, the head of main at its landing.
-Its block is run r14. The flow ran from an empty `build/` in a clean
-checkout of 3f1305c with
+Release 1.3 is the commit tagged `v1.3`, the head of main at its landing.
+Its block is run r15. The flow ran at twelve threads with
 
     make THREADS=12 signoff SIGNOFF_ARGS=--record
 
-and the checkout moved to a46cbe4 while synthesis ran, before the ECO
-stage, the only stage that it changes. The ECO stage then stopped at its
-placement check on two fixed pin registers that its repair had sized up
-over their neighbours; commit 48e95c4 places such neighbours again, and
-make, started again in the same checkout, redid the ECO stage and the
-steps after it. Sign-off's first start found no locked limits beside the
-checkout, so it was stopped after four minutes and started again with
-them in place. The run record (runs/r14_eco_read_back.rst) gives the
+in a checkout of 174309d on a copy of r14's build folder. Synthesis was
+reused, since its inputs had not changed, and every stage from the link
+of the netlist on was redone. A first start at 0599d01 stopped at the
+placement check on three fixed pin registers that the new slew repair had
+sized up over their neighbours, which 174309d legalizes. While the run
+went on, the checkout moved to 892c0a6, which changes only own checks and
+the Makefile's list of them, so check-floorplan on the final database was
+run by hand after it. The run record (runs/r15_slew_limit.rst) gives the
 details.
 
 Sign-off (`signoff run signoff/yalu_seg.toml -j 12 --record`, excerpt in
-runs/excerpts/r14_signoff.txt, figures in runs/signoff.csv) gave SIGNOFF
+runs/excerpts/r15_signoff.txt, figures in runs/signoff.csv) gave SIGNOFF
 PASS with 29 checks passed and none open. The own checks of
-`make signoff` ran after it in the same run: stage margins met at every stage (+0.494, +0.305 and
-+0.064 ns); scan shift through all 8 chains, and a broken chain caught;
-four-state with 22,168 checks, and a missing reset caught; reset paths to
-the map SRAM (76 pins, setup +4.085 ns, hold +0.446 ns); the clock report
-at the slow and typical corners with its failure tests; the port path and
-power tables with their failure tests; and the RC correlation, whose
-layer half is met and whose endpoint half is missed (pending). The run's
-figures against release 1.1 and run r13 are listed below.
+`make signoff` ran after it in the same run: stage margins met at every
+stage (+0.472, +0.313 and +0.156 ns), scan shift through all 8 chains and
+a broken chain caught, four-state with 22,168 checks and a missing reset
+caught, reset paths to the map SRAM (76 pins, setup +3.912 ns, hold
++0.439 ns), the clock report at the slow and typical corners with its
+failure tests, the port path and power tables with their failure tests,
+and the RC correlation, which misses both halves (pending). The run's
+figures against release 1.2 are listed below.
 
-| Figure | Release 1.1 (r12) | Run r13 | Release 1.2 (r14) | Source |
-|---|---|---|---|---|
-| Setup on extraction before the ECO | -0.161 ns | -0.289 ns | -0.289 ns | ECO stage |
-| ECO round 1: setup repaired before routing | n/a | +0.168 ns on the estimate | +0.201 ns, the same on the extraction read back | ECO stage |
-| Setup after the ECO, extracted | +0.012 ns | -0.222 ns | +0.064 ns | finish, signoff slack |
-| Hold after the ECO, worst corner | +0.027 ns | +0.037 ns | +0.033 ns (fast corner, both modes) | finish, signoff slack |
-| Clock pin slew, typical | 189.7 ps at 5 pins | 57.8 ps | 58.4 ps | make clock-report, signoff clocks |
-| Clock skew, clk, slow | 1.187 ns | 0.516 ns | 0.473 ns | make clock-report |
-| Cell area | 930,450 um2 | 936,025 um2 | 937,009 um2 | signoff |
-| Power, workload (estimate) | 36.7 mW | 37.6 mW | 37.6 mW | signoff power |
-| Sign-off verdict | SIGNOFF OPEN (clocks) | SIGNOFF OPEN (slack) | SIGNOFF PASS | signoff run |
+| Figure | Release 1.2 (r14) | Release 1.3 (r15) | Source |
+|---|---|---|---|
+| Slew limit before routing | 2.5 ns, 1.0 ns on global routes | 0.5 ns | flow |
+| Setup on extraction before the ECO | -0.289 ns | +0.156 ns | ECO stage |
+| ECO cells | 175 | 0 | ECO stage |
+| Setup after the ECO, extracted | +0.064 ns | +0.156 ns | finish, signoff slack |
+| Hold after the ECO, worst corner | +0.033 ns | +0.052 ns (fast corner, both modes) | signoff slack |
+| Clock pin slew, typical | 58.4 ps | 51.8 ps | make clock-report, signoff clocks |
+| Clock skew, clk, slow | 0.473 ns | 0.455 ns | make clock-report |
+| Cell area | 937,009 um2 | 954,532 um2 | signoff |
+| Power, workload (estimate) | 37.6 mW | 37.5 mW | signoff power |
+| RC correlation, endpoints | mean +0.122 ns, 97 beyond 0.25 ns | mean -0.208 ns, 173 beyond | make rc-correlation |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | signoff run |
 
-Release 1.1 (tag `v1.1`, run r12) and release 1.0 (tag `v1.0`, run r11)
-are superseded. Run r13 (runs/r13_gate_groups_and_correlation.rst) closed
-the clock slew and missed setup after its ECO, and was not released.
+Release 1.2 (tag `v1.2`, run r14), release 1.1 (tag `v1.1`, run r12) and
+release 1.0 (tag `v1.0`, run r11) are superseded.
 
 ## Flow deliverables
 
@@ -196,7 +199,8 @@ Each deliverable below is built from committed files by the command given.
 |---|---|---|
 | Technology set-up: kit views, don't-use list with a reason for each cell, clock-tree buffers (`sg13g2_buf_2/4/8`, root `buf_16`, for Liberty's fanout limit of 8), hold cells (delay cells and `buf_1/2`, kept from synthesis and setup repair), tie cells, fill cells (no decap after routing, which breaks spacing), tracks and layer adjustments | generator `flow/tech/make_tech.tcl`, output `build/tech/tech.tcl` | `make tech` |
 | Layer RC table of this block (per-layer R and C, per-corner scaling, via R, estimate before global routing, pin access wire) | `flow/yalu_seg/layer_rc.tcl`, generated by `flow/reports/rc_correlation.tcl` | `make layer-rc RC_RUN=... RC_COMMIT=...` on a routed and signed-off build |
-| RC correlation record (per-layer table and endpoint comparison) | `runs/excerpts/r14_rc_correlation.txt`, `runs/r14_eco_read_back.rst` | `make rc-correlation` |
+| RC correlation record (per-layer table and endpoint comparison) | `runs/excerpts/r15_rc_correlation.txt`, `runs/r15_slew_limit.rst` | `make rc-correlation` |
+| Estimate against extraction on the same paths, net capacitance by region | `runs/r14_estimate_density.rst`, scripts in `runs/r14_estimate/` | `runs/r14_estimate/sessions.tcl` and `compare.py` on a routed build |
 | Hand-off views: GDS with the kit's cells and SRAMs merged, netlist with and without supply pins, LEF abstract, Liberty and SPEF for the slow, typical and fast corners, SDC for `func` and `shift` standing alone, each read back, and the Liberty model's port slacks against the flat block | `build/yalu_seg/handoff/` | `make handoff` (and `make handoff-fails`) |
 | Integration notes and the generators of their tables (outline, pins, grid, clocks, chains, parasitics from the final database; worst port paths and power by part from sign-off's folder) | `doc/integration.rst`, `flow/reports/integration_tables.tcl`, `flow/reports/port_paths.py`, `flow/reports/power_parts.py` | `make integration-tables INTEGRATION_RUN=...`, `make port-paths`, `make power-parts` |
 
@@ -248,7 +252,7 @@ Other targets:
 | `make cts`, `make route`, `make finish` | clock tree, routing, final database, DEF, netlist, GDS and routed picture |
 | `make ECO=0 finish` | the same without the ECO stage between routing and finish (on by default) |
 | `make handoff` | hand-off views in `build/yalu_seg/handoff/`, each read back |
-| `make signoff` | the whole flow from a clean checkout, the hand-off views, a full `signoff run` and the own checks (stage margins, scan shift, four-state, clock report at the slow and typical corners, reset paths, RC correlation), then the port path and power tables of the integration notes |
+| `make signoff` | the whole flow from a clean checkout, the hand-off views, a full `signoff run` and the own checks (stage margins, scan shift, four-state, clock report at the slow and typical corners, reset paths, check-floorplan on the final database, RC correlation), then the port path and power tables of the integration notes |
 | `make layer-rc` | the block's layer RC table from a routed, signed-off build |
 | `make port-paths`, `make power-parts` | the worst port paths and the power by part of the integration notes, from sign-off's folder, each with its failure test |
 | `make cases` | regenerates `tests/cases/` from the model |
