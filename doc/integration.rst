@@ -16,19 +16,21 @@ IHP SG13G2 with nine SRAM macros of the PDK. It runs its core on ``clk`` at
 asynchronous. The ports, registers and ordering rules are given in the
 Yalu-SEG interface, and the design in the Yalu-SEG specification.
 
-The figures of these notes come from run r14, the build of release 1.2
-(commit 3f1305c, with the ECO stage and the steps after it at commit
-48e95c4), and from its sign-off run. The block is signed off. Sign-off of
-run r14 gave SIGNOFF PASS, with all 29 checks passed and none open. The
-endpoint half of the RC correlation, the density check, the label write
-limit and the overflow label stay open, and are listed in section 9. The
-tables of the outline, the signal pins, the supply straps and pins, the
-clock insertion delay and the scan chains were written by
-``flow/reports/integration_tables.tcl`` from the final database of run r14
-(sha256 5f44f588...b470), and the worst port paths and the power by part by
-``flow/reports/port_paths.py`` and ``flow/reports/power_parts.py`` from its
-sign-off folder. They are pasted here unchanged and are written again for a
-later run with the following commands, from the repository root:
+The figures of these notes come from run r15, the build of release 1.3
+(commit 174309d, with the RC correlation of section 9 from commit 892c0a6,
+which changes only the block's own checks), and from its sign-off run.
+Sign-off of run r15 gave SIGNOFF PASS, with all 29 checks passed and none
+open. The block is not signed off, because the block's own RC correlation
+check misses both its halves. Both halves of the RC correlation, the density
+check, the label write limit and the overflow label stay open, and are
+listed in section 9. The tables of the outline, the signal pins, the supply
+straps and pins, the clock insertion delay and the scan chains were written
+by ``flow/reports/integration_tables.tcl`` from the final database of run
+r15 (sha256 d431c1f9...d4b0), and the worst port paths and the power by
+part by ``flow/reports/port_paths.py`` and ``flow/reports/power_parts.py``
+from its sign-off folder. They are pasted here unchanged and are written
+again for a later run with the following commands, from the repository
+root:
 
 ::
 
@@ -40,10 +42,10 @@ abstract view.
 
 The hand-off views are written by ``make handoff`` and read back once each
 by the tool that will use them. They are listed below with the read-back
-result of run r14.
+result of run r15.
 
 ======================  =============================================  =========
-View                    File under ``build/yalu_seg/handoff``          Run r14
+View                    File under ``build/yalu_seg/handoff``          Run r15
 ======================  =============================================  =========
 Layout                  ``yalu_seg.gds``                               Read back
 Abstract                ``yalu_seg.lef``                               Read back
@@ -57,7 +59,7 @@ Timing models           ``yalu_seg_CORNER.lib``, three corners         Read back
 2. Outline and pins
 ===================
 
-The outline of run r14 is listed below, in um from the die origin.
+The outline of run r15 is listed below, in um from the die origin.
 
 =============  ====================================
 Item           Value
@@ -75,7 +77,7 @@ openings at the signal pins on Metal2 and Metal3, and TopMetal1 everywhere
 except at the supply pins. The chip therefore routes over the block on
 TopMetal2 only.
 
-Every signal pin lies on a die edge. The 206 signal pins of run r14 are
+Every signal pin lies on a die edge. The 206 signal pins of run r15 are
 listed below by edge and layer, in the order of increasing coordinate along
 each edge. A bus range runs from the first pin to the last (``pix_data[0:31]``
 starts with bit 0 at the lowest y), and the coordinates are pin centres in
@@ -142,7 +144,7 @@ south  Metal2  apb_prdata[10:19]  10    (529.44, 0.36)     (551.04, 0.36)     2.
 
 The block has one supply, VDD at 1.2 V nominal, and VSS. The SRAM array
 supply (``VDDARRAY!``) is tied to VDD inside the block. The supply rails and
-straps of run r14 are listed below from the special wires of the grid,
+straps of run r15 are listed below from the special wires of the grid,
 without the fill patches under the stacked vias. Lines counts the distinct
 centrelines, the pitch is the most frequent distance between neighbouring
 centrelines of one net, and the offset is the first centreline from the die
@@ -160,7 +162,7 @@ VSS  TopMetal1  strap  vertical    3.20        28     75.60       28.98        1
 ===  =========  =====  ==========  ==========  =====  ==========  ===========  ============
 
 The TopMetal1 straps are the supply pins of the block. The supply pins of
-run r14 are listed below.
+run r15 are listed below.
 
 ===  =========  ======  ==============
 Net  Layer      Shapes  Shape (um)
@@ -177,22 +179,23 @@ The static IR-drop limit of the block is 3% of the supply on each rail
 (36 mV at 1.2 V), counted from its TopMetal1 pins to the cell and SRAM pins.
 The drop of the chip's grid up to those pins adds to it, so the chip must
 hold its own grid within the chip's limit less the block's 3%. The figures of
-run r14 are listed below. They are estimates, because the instance power
+run r15 are listed below. They are estimates, because the instance power
 comes from the typical corner alone.
 
 ======  ============  ===================  ===============================
-Rail    Limit         Drop, run r14        Worst point (um)
+Rail    Limit         Drop, run r15        Worst point (um)
 ======  ============  ===================  ===============================
-VDD     3% (36 mV)    1.25 mV (0.104%)     ``FILLER_136_0``
+VDD     3% (36 mV)    1.29 mV (0.107%)     ``FILLER_136_0``
                                            (12.00, 529.20)
-VSS     3% (36 mV)    0.876 mV (0.073%)    ``FILLER_133_632``
-                                           (315.36, 517.86)
+VSS     3% (36 mV)    0.783 mV (0.065%)    ``FILLER_133_624``
+                                           (311.52, 517.86)
 ======  ============  ===================  ===============================
 
-Sign-off gives the node voltages to 1 uV. At that resolution three more
-cell pins within 7 um of each point share its worst figure.
+Sign-off gives the node voltages to 1 uV. At that resolution the worst VDD
+figure is shared by three more cell pins within 6 um of its point, and the
+worst VSS figure by five more within 11 um.
 
-The power of run r14 is listed below by part, from sign-off's power of
+The power of run r15 is listed below by part, from sign-off's power of
 each instance in the testbench's workload run at 115 MHz with the typical
 corner (1.20 V, 25 C) and the typical SRAM views. It was written by
 ``make power-parts``, whose parts sum to sign-off's total. The figures are
@@ -204,46 +207,45 @@ registers count their own clock pins.
 ===================  ==========
 Part                 Power (mW)
 ===================  ==========
-Clock network        15.67
+Clock network        15.60
 Registers            14.70
-Combinational logic  0.78
+Combinational logic  0.82
 SRAM macros          6.43
-Total                37.57
-Of which leakage     0.014
+Total                37.54
+Of which leakage     0.015
 ===================  ==========
 
 4. Clocks
 =========
 
-The clock insertion delay of run r14 is listed below, from the clock pin to
-the register clock pins with the finish stage's extracted parasitics, which
-give the same figures as sign-off's at the slow and typical corners. Each
-arrival is taken midway between the early and the late edge, so that the 5%
-derates cancel. The SRAM clock pins hang on their own branch of the ``clk``
-tree and are counted apart, and the SRAM lead is the register mean less the
-SRAM mean. The Yalu-SEG specification, section 10, asks for a lead of about
-0.5 ns at the slow corner.
+The clock insertion delay of run r15 is listed below, from the clock pin to
+the register clock pins with sign-off's extracted parasitics of each corner.
+Each arrival is taken midway between the early and the late edge, so that
+the 5% derates cancel. The SRAM clock pins hang on their own branch of the
+``clk`` tree and are counted apart, and the SRAM lead is the register mean
+less the SRAM mean. The Yalu-SEG specification, section 10, asks for a lead
+of about 0.5 ns at the slow corner.
 
 =====  ======================  =========  ========  =========  ========  =====  ==============  ==============
 Clock  Corner                  Registers  Min (ns)  Mean (ns)  Max (ns)  SRAMs  SRAM mean (ns)  SRAM lead (ns)
 =====  ======================  =========  ========  =========  ========  =====  ==============  ==============
-clk    slow (1.08 V, 125 C)    6730       1.974     2.190      2.448     13     1.703           0.486
-clk    typical (1.20 V, 25 C)  6730       1.244     1.375      1.567     13     1.055           0.321
-clk    fast (1.32 V, -40 C)    6730       0.832     0.916      1.076     13     0.696           0.221
-pclk   slow (1.08 V, 125 C)    283        1.123     1.367      1.506     0      -               -
-pclk   typical (1.20 V, 25 C)  283        0.708     0.868      0.957     0      -               -
-pclk   fast (1.32 V, -40 C)    283        0.464     0.576      0.641     0      -               -
+clk    slow (1.08 V, 125 C)    6730       2.004     2.190      2.459     13     1.702           0.488
+clk    typical (1.20 V, 25 C)  6730       1.262     1.376      1.534     13     1.053           0.323
+clk    fast (1.32 V, -40 C)    6730       0.843     0.916      1.016     13     0.693           0.223
+pclk   slow (1.08 V, 125 C)    283        1.195     1.330      1.523     0      -               -
+pclk   typical (1.20 V, 25 C)  283        0.753     0.848      0.968     0      -               -
+pclk   fast (1.32 V, -40 C)    283        0.493     0.565      0.640     0      -               -
 =====  ======================  =========  ========  =========  ========  =====  ==============  ==============
 
 The port budgets of section 5 are counted from the mean arrival at the
 registers, not from the clock pin. The chip's tree must therefore deliver
 the clock edge to the block's ``clk`` and ``pclk`` pins earlier than to its
-own registers by the mean insertion delay of the corner. The 36 pixel port
-registers stay within 0.065 ns of the ``clk`` mean at the slow corner
-(0.047 ns typical), and the 69 record registers within 0.199 ns (0.142 ns
-typical). The record port logic has a branch of its own from the clock
-pin, delayed to the register mean (Yalu-SEG specification, section 10).
-The slacks of the port paths below include these offsets.
+own registers by the mean insertion delay of the corner. In run r15 the 36
+pixel port registers stay within 0.078 ns of the ``clk`` mean at the slow
+corner (0.053 ns typical), and the 69 record registers within 0.183 ns
+(0.131 ns typical). The record port logic has a branch of its own from the
+clock pin, delayed to the register mean (Yalu-SEG specification, section
+10). The slacks of the port paths below include these offsets.
 
 The spread between the first and the last register of ``clk`` is internal to
 the block and is covered by its own sign-off.
@@ -297,7 +299,7 @@ shift  ``rst_n``, ``presetn``          At most 40.0 ns from the pin, no hold che
 shift  ``scan_en``, ``scan_mode``      Held at 1
 =====  ==============================  =============================================
 
-The worst port paths of run r14 at sign-off are listed below, from the
+The worst port paths of run r15 at sign-off are listed below, from the
 endpoint slacks of every corner, as written by ``make port-paths``. Every
 port path is met. Where another path of the same check is the worst at
 some corner, it has a row of its own, with a dash at the corners where it
@@ -309,17 +311,18 @@ endpoint whose worst path starts at a register is not listed.
 Check                 Worst port path                                           Slow     Typical  Fast
                                                                                 (ns)     (ns)     (ns)
 ====================  ========================================================  =======  =======  =======
-func output setup     ``pix_ready``                                             +1.486   +2.029   +2.323
-func output hold      ``apb_pslverr``                                           +0.397   +0.212   +0.125
-func input setup      ``rec_tready`` to the gate of ``u_rec_fifo.u_hold_gate``  +1.249   -        -
-func input setup      ``pix_data[17]`` to ``u_pix_in.port_data[17]``            -        +1.885   +2.201
-func input hold       ``apb_paddr[2]`` to ``u_cdc.cmd_kind[1]``                 +0.479   +0.270   +0.148
-func input recovery   ``presetn`` to ``u_pclk_reset.second_stage``              +20.550  +20.258  +20.095
-shift output setup    ``scan_out[6]``                                           +27.576  +28.409  +28.882
-shift output hold     ``apb_pslverr``                                           +0.397   +0.212   +0.125
-shift input setup     ``apb_paddr[10]`` to ``u_apb.apb_prdata[18]``             +22.433  +25.504  +27.186
-shift input hold      ``scan_in[3]`` to ``u_emit.record[22]``                   +0.383   +0.205   +0.107
-shift input recovery  ``presetn`` to ``u_apb.rdata[57]``                        +36.760  +37.998  +38.698
+func output setup     ``pix_ready``                                             +1.961   +2.298   +2.468
+func output hold      ``apb_pslverr``                                           +0.452   +0.245   +0.142
+func input setup      ``rec_tready`` to the gate of ``u_rec_fifo.u_hold_gate``  +0.600   -        -
+func input setup      ``pix_data[17]`` to ``u_pix_in.port_data[17]``            -        +1.880   +2.200
+func input hold       ``apb_paddr[2]`` to ``u_cdc.cmd_kind[1]``                 +0.597   +0.336   +0.189
+func input recovery   ``presetn`` to ``u_pclk_reset.second_stage``              +20.549  +20.255  +20.091
+shift output setup    ``scan_out[6]``                                           +28.060  +28.695  +29.049
+shift output hold     ``apb_pslverr``                                           +0.452   +0.245   +0.142
+shift input setup     ``apb_paddr[10]`` to the gate of ``u_apb.u_rdata_gate``   +23.369  +25.913  +27.361
+shift input hold      ``scan_in[3]`` to ``u_emit.record[22]``                   +0.331   +0.175   +0.086
+shift input recovery  ``presetn`` to ``u_cdc.request``                          +37.535  +38.445  -
+shift input recovery  ``presetn`` to ``u_apb.rdata[55]``                        -        -        +38.950
 ====================  ========================================================  =======  =======  =======
 
 6. Resets and test mode
@@ -372,20 +375,20 @@ Capture is not a mode of the constraints, so sign-off does not time it.
 The eight chains do not mix clocks and do not end on the first stage of a
 synchronizer (Yalu-SEG specification, section 9). Each tail leaves through an
 AND gate with ``scan_en``, so ``scan_out`` is low outside shift. The 7,013
-scan flops of run r14 stand on the chains listed below. The length is the sum
+scan flops of run r15 stand on the chains listed below. The length is the sum
 of the distances between neighbouring flops in x and y.
 
 =====  =====  =====  ==========  ===========  ===========
 Chain  Clock  Flops  Scan input  Scan output  Length (um)
 =====  =====  =====  ==========  ===========  ===========
-0      clk    961    scan_in[0]  scan_out[0]  26233
-1      clk    964    scan_in[1]  scan_out[1]  28824
-2      clk    961    scan_in[2]  scan_out[2]  30114
-3      clk    961    scan_in[3]  scan_out[3]  32372
-4      clk    961    scan_in[4]  scan_out[4]  33144
-5      clk    961    scan_in[5]  scan_out[5]  34756
-6      clk    961    scan_in[6]  scan_out[6]  31129
-7      pclk   283    scan_in[7]  scan_out[7]  12707
+0      clk    961    scan_in[0]  scan_out[0]  26225
+1      clk    964    scan_in[1]  scan_out[1]  28839
+2      clk    961    scan_in[2]  scan_out[2]  30110
+3      clk    961    scan_in[3]  scan_out[3]  32373
+4      clk    961    scan_in[4]  scan_out[4]  33145
+5      clk    961    scan_in[5]  scan_out[5]  34773
+6      clk    961    scan_in[6]  scan_out[6]  31125
+7      pclk   283    scan_in[7]  scan_out[7]  12693
 =====  =====  =====  ==========  ===========  ===========
 
 A load of the longest chain takes 964 shift cycles, or 38.6 us at 40 ns.
@@ -407,7 +410,7 @@ typical    ``typ_1p20V_25C``             ``typ_1p20V_25C``            nominal
 fast       ``fast_1p32V_m40C``           ``fast_1p32V_m55C``          0.88 x nominal
 =========  ============================  ===========================  ================
 
-In run r14 the fast SPEF carries 0.88 times the nominal capacitance. The
+In run r15 the fast SPEF carries 0.88 times the nominal capacitance. The
 0.79 of run r08 came from a flow fault, in which the finish stage passed
 ``adjust_rc`` the ratio to the slow corner (0.88 / 1.12), and that fault is
 fixed.
@@ -444,21 +447,21 @@ The clock insertion delay is folded into the arcs of the model, so the
 latencies of section 4 must not be added to the model's clock pins again.
 
 Each model is checked against the flat block of its corner at every port
-with the func constraints. The largest differences of run r14 are listed
+with the func constraints. The largest differences of run r15 are listed
 below as model slack less flat slack, so a positive figure means that the
 model reads the port better than the flat block.
 
 =========  ==========================  ===========================  ========================
 Corner     Setup, clocked ports (ns)   Setup, bounded ports (ns)    Hold (ns)
 =========  ==========================  ===========================  ========================
-slow       +0.337 (``apb_paddr[10]``)  +1.476 (``rst_n``)           +0.244 (``rec_tready``)
-typical    +0.208 (``apb_paddr[10]``)  +0.854 (``rst_n``)           +0.141 (``rec_tready``)
-fast       +0.135 (``apb_paddr[10]``)  +0.507 (``rst_n``)           +0.083 (``rec_tready``)
+slow       +0.250 (``apb_paddr[7]``)   +1.471 (``rst_n``)           +0.234 (``rec_tready``)
+typical    +0.160 (``apb_paddr[11]``)  +0.856 (``rst_n``)           +0.137 (``rec_tready``)
+fast       +0.107 (``apb_paddr[11]``)  +0.509 (``rst_n``)           +0.082 (``rec_tready``)
 =========  ==========================  ===========================  ========================
 
 The model is optimistic at every timed input, for setup and hold, and on
-output setup. It is pessimistic only on output hold, by up to 0.104 ns at
-the slow corner (``rec_tdata[59]``). The bounded ports (``rst_n``,
+output setup. It is pessimistic only on output hold, by up to 0.105 ns at
+the slow corner (``rec_tdata[27]``). The bounded ports (``rst_n``,
 ``presetn`` and ``scan_in[7:0]``) carry no hold check in either view. Port
 paths with less slack than the differences above must therefore be timed
 flat, from ``yalu_seg.v``, the SPEF of the corner and the func
@@ -467,22 +470,30 @@ constraints.
 9. Open items
 =============
 
-Run r14 closes the clock slew and the setup after the ECO. Its worst
-register clock pin has a slew of 58.4 ps at the typical corner, with none
-over 150 ps, and setup after the ECO is met with +0.064 ns. The per-layer
-half of the RC correlation is met, every layer within 2.9% of extraction
-(Metal4 -2.9%), and only the endpoint half stays open.
+Run r15 meets setup with +0.156 ns on extraction of the routed block, so
+the ECO stage has nothing to repair. Its worst register clock pin has a
+slew of 51.8 ps at the typical corner, with none over 150 ps.
 
-The items still open in run r14 are listed below with their effect on
-integration. They come from the block's pending list (``signoff/pending``)
-and the open items of the Yalu-SEG README.
+The RC correlation is missed in both halves. Since commit 3dbb25a each
+layer is judged on the lengths that the estimate on global routes itself
+uses, including the stub from each pin to its gcell centre. On those
+lengths Metal2 reads about 72% above extraction, as it does on the block of
+run r14 (212.42 pF against 123.48 pF).
+
+The items still open in run r15 are listed below with their effect on
+integration. They come from the block's pending list (``signoff/pending``),
+the notes of the sign-off run and the open items of the Yalu-SEG README.
 
 ==========================  ========================================  ==================================
-Item                        Run r14                                   Effect on integration
+Item                        Run r15                                   Effect on integration
 ==========================  ========================================  ==================================
-RC correlation, endpoints   97 of the 500 worst setup endpoints       None outside the block, because
+RC correlation, layers      Metal2 estimated at 214.37 pF against     None outside the block, because
+                            124.67 pF extracted, the other layers     sign-off times the block from its
+                            within 1.9%                               own extraction
+RC correlation, endpoints   173 of the 500 worst setup endpoints      None outside the block, because
                             before the ECO differ from extraction     sign-off times the block from its
-                            by more than 0.25 ns (mean +0.122 ns)     own extraction
+                            by more than 0.25 ns (mean -0.208 ns,     own extraction
+                            largest 0.399 ns)
 Density                     Not checked by the sign-off DRC, which    The chip's DRC with fill must
                             also takes the SRAMs as black boxes       cover the block
 Label write limit           Not held in four cases of the Yalu-SEG    Functional, seen at the ports only

@@ -55,6 +55,6 @@ The records below give the cause and the fix of each decision.
 * r11_release_signoff.rst: release run with the registered SRAM inputs, ECO trials and sign-off
 * r12_clock_branches_and_eco.rst: clock leaves and record branch, ECO rounds tried on r11, release run
 * r13_gate_groups_and_correlation.rst: clock gate groups and gate repeaters, the RC reference before the ECO, setup lost in the ECO
-* r14_eco_read_back.rst: the ECO's setup repair read back on extraction, fixed pin registers kept clear, release 1.2 signed off
+* r14_eco_read_back.rst: the ECO's setup repair read back on extraction, fixed pin registers kept clear, release 1.2 at SIGNOFF PASS
 * r14_estimate_density.rst: the global-route estimate against extraction on r14's databases, the layer half judged on the estimate's own lengths (Metal2 +72%), and coupling by region as the cause of the endpoint offset (scripts in r14_estimate/)
-* r15_slew_limit.rst: slew held to 0.5 ns before routing and legalization beside fixed pin registers, setup met on extraction without the ECO's repair, release 1.3 signed off, the RC correlation's endpoint offset moved from +0.122 to -0.208 ns
+* r15_slew_limit.rst: slew held to 0.5 ns before routing and legalization beside fixed pin registers, setup met on extraction without the ECO's repair, release 1.3 at SIGNOFF PASS, the RC correlation's endpoint offset moved from +0.122 to -0.208 ns

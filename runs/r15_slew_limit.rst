@@ -1,6 +1,6 @@
 .. ============================================================================
 .. r15_slew_limit.rst
-.. Slew held to 0.5 ns, release 1.3 signed off
+.. Slew held to 0.5 ns, release 1.3 at SIGNOFF PASS
 .. ============================================================================
 
 ==============================================================
