@@ -79,7 +79,7 @@ Closed, each in run r15 unless stated:
 - Setup and hold on extraction at every corner and in both modes, met
   straight from routing (+0.156 ns and +0.052 ns). Slew is held to 0.5 ns
   at placement, after the tree and on global routes, because on r14's
-  worst paths the stages slower than that carried 0.03 to 0.17 ns of error
+  worst paths the stages slower than that carried 0.07 to 0.17 ns of error
   each against extraction. The ECO stage (on by default) found nothing to
   repair in its first round. Its setup repair swaps no inputs, estimates
   the nets that it changes from their global routes and reads the
