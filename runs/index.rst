@@ -36,6 +36,7 @@ r12    Clock branches, ECO rounds   ECO         +0.012    0.000    +0.027    0  
 r13    Gate groups, RC reference    ECO         -0.222    -2.601   +0.037    0           0      936,025
 r14    ECO read-back, sign-off      ECO         +0.064    0.000    +0.033    0           0      937,009
 r15    Slew 0.5 ns, sign-off        ECO         +0.156    0.000    +0.052    0           0      954,532
+r16    Layer table, estimate length det. route  -0.469    n/a      +0.012    0           n/a    n/a
 =====  ===========================  ==========  ========  =======  ========  ==========  =====  ===============
 
 2. Records
@@ -58,3 +59,4 @@ The records below give the cause and the fix of each decision.
 * r14_eco_read_back.rst: the ECO's setup repair read back on extraction, fixed pin registers kept clear, release 1.2 at SIGNOFF PASS
 * r14_estimate_density.rst: the global-route estimate against extraction on r14's databases, the layer half judged on the estimate's own lengths (Metal2 +72%), and coupling by region as the cause of the endpoint offset (scripts in r14_estimate/)
 * r15_slew_limit.rst: slew held to 0.5 ns before routing and legalization beside fixed pin registers, setup met on extraction without the ECO's repair, release 1.3 at SIGNOFF PASS, the RC correlation's endpoint offset moved from +0.122 to -0.208 ns
+* r16_layer_table.rst: the layer table per micron of the estimate's own length (branch layer-table), layer half met, endpoints read 0.29 ns fast, stopped in the ECO stage at the end of the session

@@ -24,7 +24,7 @@ stage changes nothing. Every own check of `make signoff` passes but the RC
 correlation, which misses both its halves: the estimate on global routes
 reads Metal2 72% high (a stub from every pin to its gcell centre), and 173
 of the 500 worst setup endpoints lie more than 0.25 ns from extraction.
-That item stays in `signoff/pending` after four attempts at the endpoints,
+That item stays in `signoff/pending` after five attempts at the endpoints,
 with its figures and cause.
 
 The outline is fixed from the frozen RTL's synthesis: core 2,117.76 x
@@ -120,15 +120,19 @@ or an own check judges it:
   lengths, Metal2 reads +72.0%, since the estimate gives every pin a stub
   to its gcell centre (3.7 um a cell pin) and the layer table divides
   Metal2 by its routed length. The other layers are within 1.9%. The
-  endpoint half has missed four attempts, last r14 (97 beyond 0.25 ns,
-  mean +0.122 ns) and r15 (173, mean -0.208 ns). Timing the estimate and
+  endpoint half has missed five attempts, the last three r14 (97 beyond
+  0.25 ns, mean +0.122 ns), r15 (173, mean -0.208 ns) and r16 (below). Timing the estimate and
   extraction on the same paths (run records r14 estimate analysis and
   r15) shows why: slow stages read fast (gone in r15), every fast stage
   reads about 0.009 ns slow from the stubs, and long nets extract -23% to
   +11% against the table by region, from coupling that a table per layer
-  cannot see. A table per micron of the estimate's own length meets the
-  layer half and, on r15's paths, reads them 0.188 ns fast with 74 beyond
-  0.25 ns. `make signoff` ends with a failed status for this item alone.
+  cannot see. Run r16 (branch `layer-table`, not released) used a table
+  per micron of the estimate's own length: every layer within 1.3%, but
+  the worst endpoints read 0.290 ns fast on average (263 beyond 0.25 ns)
+  and the routed block came out at -0.469 ns before the ECO. With one
+  capacitance a micron for each layer the two halves cannot both be met
+  on this block, so the flow keeps r15's table (run record r16). `make
+  signoff` ends with a failed status for this item alone.
 - The seven-cycle label-write limit is not held in four cases that the
   review table lists (rows 12 to 15), and once the label table is full the
   timing of the input and the output decides which runs take the overflow
