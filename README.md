@@ -12,13 +12,13 @@ block is one flat level, `yalu_seg`, in IHP SG13G2 with nine kit SRAMs, at
 
 ![Routed yalu_seg, run r15: macros dark, cells grey, Metal5 blue, TopMetal1 supply straps orange](runs/route.png)
 
-**Status: SIGNOFF PASS, release 1.3, not signed off.** The block is
-signed off only when the sign-off command passes and every own check
-passes in the same run, and the RC correlation does not (below). Release
-1.3 (section below) is the block of run r15: `make THREADS=12 signoff`
-gave SIGNOFF PASS, with every check of the sign-off command passed, setup +0.156 ns and
-hold +0.052 ns on extraction at the worst corner, routed with no DRC
-violation and no antenna net, LVS clean. Slew is held to 0.5 ns before
+**Status: SIGNOFF PASS, release 1.3, not signed off.** The block counts
+as signed off only when the sign-off command and every own check pass in
+the same run, and the RC correlation does not (below). Release 1.3
+(section below) is the block of run r15. Its `make THREADS=12 signoff`
+gave SIGNOFF PASS, with every check of the sign-off command passed, setup
++0.156 ns and hold +0.052 ns on extraction at the worst corner, routed
+with no DRC violation and no antenna net, LVS clean. Slew is held to 0.5 ns before
 routing, so setup is met on extraction straight from routing and the ECO
 stage changes nothing. Every own check of `make signoff` passes but the RC
 correlation, which misses both its halves: the estimate on global routes
