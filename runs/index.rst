@@ -17,27 +17,27 @@ of those runs are not judged, and the hold figures at global route are the
 multi-corner estimates of the flow. Areas are standard-cell areas from the
 run's own report or sign-off.
 
-=====  ===========================  ==========  ========  =======  ========  ==========  =====  ===============
-Run    Purpose                      Stage       WNS (ns)  TNS      Hold WNS  Overflow    DRC    Cell area (um2)
-=====  ===========================  ==========  ========  =======  ========  ==========  =====  ===============
-r01    First synthesis, LABELS 192  synthesis   n/a       n/a      n/a       n/a         n/a    787,786
-r02    Synthesis, LABELS 128        synthesis   n/a       n/a      n/a       n/a         n/a    672,938
-r03    Trial placement              placement   +0.466    0.000    -0.636    n/a         n/a    807,945
-r04    Clock tree, frozen RTL       clock tree  +0.328    0.000    +0.097    n/a         n/a    882,466
-r04    Global route, frozen RTL     global rt.  +0.004    0.000    +0.051    0           n/a    n/a
-r05    Detailed route, frozen RTL   (lost)      n/a       n/a      n/a       0           0      n/a
-r06    Sign-off, clock-tree stage   clock tree  n/a       n/a      n/a       n/a         n/a    882,466
-r07    Routed block, ECO bring-up   det. route  -0.879    -88.638  +0.034    0           0      n/a
-r08    Sign-off, RTL 092f5a0        det. route  -1.375    -384.198 -0.205    0           0      918,553
-r09    Block RC table on r08        global rt.  -1.118    n/a      n/a       0           n/a    n/a
-r10    Block RC table, old RTL      global rt.  -0.373    -40.942  -1.701    0           n/a    n/a
-r11    Release 1.0, RTL ee1f59d     det. route  -0.223    -2.347   -0.284    0           0      924,976
-r12    Clock branches, ECO rounds   ECO         +0.012    0.000    +0.027    0           0      930,450
-r13    Gate groups, RC reference    ECO         -0.222    -2.601   +0.037    0           0      936,025
-r14    ECO read-back, sign-off      ECO         +0.064    0.000    +0.033    0           0      937,009
-r15    Slew 0.5 ns, sign-off        ECO         +0.156    0.000    +0.052    0           0      954,532
-r16    Layer table, estimate length det. route  -0.469    n/a      +0.012    0           n/a    n/a
-=====  ===========================  ==========  ========  =======  ========  ==========  =====  ===============
+=====  ===========================  ==========  ========  ========  ========  ==========  =====  ===============
+Run    Purpose                      Stage       WNS (ns)  TNS       Hold WNS  Overflow    DRC    Cell area (um2)
+=====  ===========================  ==========  ========  ========  ========  ==========  =====  ===============
+r01    First synthesis, LABELS 192  synthesis   n/a       n/a       n/a       n/a         n/a    787,786
+r02    Synthesis, LABELS 128        synthesis   n/a       n/a       n/a       n/a         n/a    672,938
+r03    Trial placement              placement   +0.466    0.000     -0.636    n/a         n/a    807,945
+r04    Clock tree, frozen RTL       clock tree  +0.328    0.000     +0.097    n/a         n/a    882,466
+r04    Global route, frozen RTL     global rt.  +0.004    0.000     +0.051    0           n/a    n/a
+r05    Detailed route, frozen RTL   (lost)      n/a       n/a       n/a       0           0      n/a
+r06    Sign-off, clock-tree stage   clock tree  n/a       n/a       n/a       n/a         n/a    882,466
+r07    Routed block, ECO bring-up   det. route  -0.879    -88.638   +0.034    0           0      n/a
+r08    Sign-off, RTL 092f5a0        det. route  -1.375    -384.198  -0.205    0           0      918,553
+r09    Block RC table on r08        global rt.  -1.118    n/a       n/a       0           n/a    n/a
+r10    Block RC table, old RTL      global rt.  -0.373    -40.942   -1.701    0           n/a    n/a
+r11    Release 1.0, RTL ee1f59d     det. route  -0.223    -2.347    -0.284    0           0      924,976
+r12    Clock branches, ECO rounds   ECO         +0.012    0.000     +0.027    0           0      930,450
+r13    Gate groups, RC reference    ECO         -0.222    -2.601    +0.037    0           0      936,025
+r14    ECO read-back, sign-off      ECO         +0.064    0.000     +0.033    0           0      937,009
+r15    Slew 0.5 ns, sign-off        ECO         +0.156    0.000     +0.052    0           0      954,532
+r16    Table per estimate length    ECO         +0.165    0.000     +0.011    0           0      950,910
+=====  ===========================  ==========  ========  ========  ========  ==========  =====  ===============
 
 2. Records
 ==========
@@ -59,4 +59,4 @@ The records below give the cause and the fix of each decision.
 * r14_eco_read_back.rst: the ECO's setup repair read back on extraction, fixed pin registers kept clear, release 1.2 at SIGNOFF PASS
 * r14_estimate_density.rst: the global-route estimate against extraction on r14's databases, the layer half judged on the estimate's own lengths (Metal2 +72%), and coupling by region as the cause of the endpoint offset (scripts in r14_estimate/)
 * r15_slew_limit.rst: slew held to 0.5 ns before routing and legalization beside fixed pin registers, setup met on extraction without the ECO's repair, release 1.3 at SIGNOFF PASS, the RC correlation's endpoint offset moved from +0.122 to -0.208 ns
-* r16_layer_table.rst: the layer table per micron of the estimate's own length (branch layer-table), layer half met, endpoints read 0.29 ns fast, stopped in the ECO stage at the end of the session
+* r16_layer_table.rst: the layer table per micron of the estimate's own length (branch layer-table), layer half met, endpoints read 0.29 ns fast, the ECO repaired -0.469 ns, SIGNOFF PASS, not released

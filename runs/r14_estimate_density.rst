@@ -82,7 +82,7 @@ Data stages of the 314 paths whose points match, by their output slew on
 global routes (a stage is the cell arc and the wire after it):
 
 ===========  ======  ==================  =========  =================  ========
-Slew (ns)    Stages  Load est./ext. (pF)  Ext. over  Delay est./ext.    Diff
+Slew (ns)    Stages  Load (pF)           Ext. over  Delay (ns)         Diff
 ===========  ======  ==================  =========  =================  ========
 under 0.3       988  0.0175 / 0.0167        -4%     0.320 / 0.312      +0.008
 0.3 to 0.5       88  0.0493 / 0.0520        +6%     0.720 / 0.746      -0.026

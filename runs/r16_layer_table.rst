@@ -57,9 +57,22 @@ repair on global routes stopped 0.57 ns short of what extraction needed,
 and the ECO's first round had to repair -0.469 ns (to +0.199 ns on its
 estimate, before routing).
 
-When this record was written, r16's ECO stage was routing its first
-round's 65 changed cells, and sign-off had not run. The run was not
-finished in this session and is not released.
+The ECO's first round changed 65 cells and routed them with no marker,
+and its second round found setup at +0.165 ns and hold at +0.011 ns on
+extraction with nothing left to repair. The hand-off's failure test
+missed one case: its copy of the func SDC cut to half its length read
+back without an error (``truncated sdc: the read-back passed``), because
+the cut fell where the first half is a valid SDC of its own. The
+read-back does not compare the commands read with those written, which
+is listed as open.
+
+Sign-off (``signoff run signoff/yalu_seg.toml -j 11 --record``) then gave
+SIGNOFF PASS with 29 checks passed: setup +0.165 ns, hold +0.011 ns, cell
+area 950,910 um2, power 37.121 mW (typical corner, an estimate), 9,338
+excepted endpoints. The own checks of ``make signoff`` were still running
+at the end of the session and are not recorded. The run is not released,
+because its flow is on a branch and the layer table does not bring the
+endpoints nearer.
 
 3. Decision
 ===========

@@ -129,7 +129,8 @@ or an own check judges it:
   cannot see. Run r16 (branch `layer-table`, not released) used a table
   per micron of the estimate's own length: every layer within 1.3%, but
   the worst endpoints read 0.290 ns fast on average (263 beyond 0.25 ns)
-  and the routed block came out at -0.469 ns before the ECO. With one
+  and the routed block came out at -0.469 ns before the ECO (SIGNOFF PASS
+  after it, +0.165 ns). With one
   capacitance a micron for each layer the two halves cannot both be met
   on this block, so the flow keeps r15's table (run record r16). `make
   signoff` ends with a failed status for this item alone.
@@ -148,6 +149,10 @@ or an own check judges it:
   (Yalu-SEG integration notes, section 8).
 - With `ECO=0`, the route stage still stops on any antenna net that its
   repair rounds leave (none in r15).
+- The hand-off read-back accepts an SDC cut short at a command boundary:
+  in run r16 the failure test's copy cut to half its length read back
+  without an error, so `make handoff-fails` failed (7 of 8). The read-back
+  does not yet compare the commands read with those written.
 
 The block is one flat level, so no flat timing across levels is needed.
 
