@@ -573,9 +573,59 @@ def neighbour_labels():
     return case
 
 
+# The label-write latency cases: one frame of three full lines each, on a
+# uniform map (low 50, high 200), foreground 100, seeds 220, background 0,
+# offered at full rate. Each line-1 beat of the first two has two possible
+# unions; in the third, each line-1 beat has one union and closes two runs.
+def uniform_map():
+    return np.full(COLUMNS, 50), np.full(COLUMNS, 200)
+
+
+def latency_frame(name, seed, rows):
+    case = Case(name, uniform_map(), 1, seed)
+    image = np.zeros((3, COLUMNS), np.int64)
+    for y, columns, seeds in rows:
+        for x in columns:
+            image[y, x] = 220 if x in seeds else 100
+    case.frame(image)
+    return case
+
+
+def latency_unions():
+    return latency_frame("latency_unions", 1401,
+                         ((0, range(101, 116, 2), {101}), (1, range(102, 115, 2), set())))
+
+
+def latency_line_start():
+    return latency_frame("latency_line_start", 1402,
+                         ((0, range(0, 15, 2), {14}), (1, range(0, 16), set())))
+
+
+def latency_one_union():
+    line0 = [4 * k + offset for k in range(100, 120) for offset in (1, 2, 3)]
+    line1 = [4 * k + offset for k in range(100, 120) for offset in (4, 6)]
+    return latency_frame("latency_one_union", 1403, ((0, line0, {401}), (1, line1, set())))
+
+
+# Dense noise in short stretches of a line, offered at full rate: random
+# foreground at half the pixels, seeds among them
+def latency_noise():
+    case = Case("latency_noise", uniform_map(), 1, 1404)
+    rng = case.rng
+    for _ in range(4):
+        image = np.zeros((8, COLUMNS), np.int64)
+        for y in range(8):
+            for start in rng.choice(np.arange(0, COLUMNS - 24, 24), 6, replace=False):
+                for x in range(int(start), int(start) + 24):
+                    if rng.random() < 0.5:
+                        image[y, x] = 220 if rng.random() < 0.2 else 100
+        case.frame(image)
+    return case
+
+
 CASES = [workload, long_components, reuse, specks, comb, overflow, merged_labels, markers, apb,
          label_reuse, overflow_merged, overflow_freed,
-         neighbour_labels]
+         neighbour_labels, latency_unions, latency_line_start, latency_one_union, latency_noise]
 
 
 # ----------------------------------------------------------------------------

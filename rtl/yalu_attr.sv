@@ -15,6 +15,8 @@ module yalu_attr
   input  attr_op_t              op0,
   input  logic                  op1_valid,
   input  attr_op_t              op1,
+  input  logic                  op2_valid,
+  input  attr_op_t              op2,
   output logic [4:0]            op_free,
 
   // Emitter
@@ -83,18 +85,20 @@ module yalu_attr
   attr_op_t                 head;
   logic                     queue_empty;
 
-  assign push_count = {1'b0, op0_valid} + {1'b0, op1_valid};
+  assign push_count = {1'b0, op0_valid} + {1'b0, op1_valid} + {1'b0, op2_valid};
   assign first_push = op0_valid ? op0 : op1;
 
   // Entry write, one clock gate per entry
   for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_entry
     logic take_first;
     logic take_second;
+    logic take_third;
     logic entry_clk;
 
     assign take_first         = (push_count != 2'd0) && (write_pointer == 4'(entry));
-    assign take_second        = (push_count == 2'd2) && (write_pointer + 4'd1 == 4'(entry));
-    assign entry_write[entry] = take_first | take_second;
+    assign take_second        = (push_count >= 2'd2) && (write_pointer + 4'd1 == 4'(entry));
+    assign take_third         = (push_count == 2'd3) && (write_pointer + 4'd2 == 4'(entry));
+    assign entry_write[entry] = take_first | take_second | take_third;
 
     yalu_clock_gate u_gate (
       .clk         (clk),
@@ -106,7 +110,7 @@ module yalu_attr
     attr_op_t entry_data;
 
     always_ff @(posedge entry_clk) begin
-      entry_data <= take_second ? op1 : first_push;
+      entry_data <= take_third ? op2 : take_second ? op1 : first_push;
     end
 
     assign queue_entry[entry] = entry_data;
@@ -690,6 +694,10 @@ module yalu_attr
   pushes_in_order : assert property (@(posedge clk) disable iff (!rst_n)
     (op1_valid -> op0_valid))
     else $error("yalu_attr: op1 pushed without op0");
+
+  pushes_in_order_third : assert property (@(posedge clk) disable iff (!rst_n)
+    (op2_valid -> op1_valid))
+    else $error("yalu_attr: op2 pushed without op1");
 
   // The run fields are read from the queue in stage 0
   popped_entry_kept : assert property (@(posedge clk) disable iff (!rst_n)

@@ -33,7 +33,8 @@ module yalu_cdc
   input  logic [63:0]          map_rdata,
   output logic [AREA_BITS-1:0] min_area,
   output logic                 min_area_received,
-  output logic                 snapshot
+  output logic                 snapshot,
+  output logic                 reset_seen
 );
 
   logic request;
@@ -200,6 +201,10 @@ module yalu_cdc
   );
 
   assign take          = (apply_state == WAIT) && !clk_down && request_sync;
+
+  // The cycle in which the clk side learns that the pclk side has seen its
+  // reset; clk_down falls at the end of it.
+  assign reset_seen    = clk_down && down_seen_sync;
   assign capture_rdata = (apply_state == APPLY) && cmd_done && (cmd_kind == CMD_MAP_READ);
 
   // clk_down stays high after a reset until the pclk side has seen it, so a

@@ -11,13 +11,13 @@ module yalu_counters
   input  logic                           test_enable,
   input  logic [COUNTERS-1:0][1:0]       count_add,
   input  logic                           snapshot,
+  input  logic                           reset_seen,
   output logic [COUNTERS-1:0][31:0]      count_snapshot
 );
 
   logic [COUNTERS-1:0][31:0] count;
   logic                      count_clk;
   logic                      snapshot_clk;
-  logic                      clear_pending;
 
   // Counters
   yalu_clock_gate u_count_gate (
@@ -39,26 +39,19 @@ module yalu_counters
 
   // Snapshots
   // The snapshot registers are read from the pclk domain, so they have no
-  // reset that could change them under a read. They are cleared in the first
-  // cycle after reset instead, while the pclk side still sees the clk domain
-  // in reset.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      clear_pending <= 1'b1;
-    end else begin
-      clear_pending <= 1'b0;
-    end
-  end
-
+  // reset that could change them under a read, and their clock gate stays
+  // closed during a clk reset. They are cleared after the reset, in the
+  // cycle in which the clk side learns that the pclk side has seen it. From
+  // then until it sees the reset end, the pclk side refuses COUNTn reads.
   yalu_clock_gate u_snapshot_gate (
     .clk         (clk),
-    .enable      (snapshot | clear_pending),
+    .enable      (snapshot | reset_seen),
     .test_enable (test_enable),
     .gclk        (snapshot_clk)
   );
 
   always_ff @(posedge snapshot_clk) begin
-    count_snapshot <= clear_pending ? '0 : count;
+    count_snapshot <= reset_seen ? '0 : count;
   end
 
 endmodule

@@ -72,6 +72,8 @@ module yalu_labeler
   output attr_op_t                   op0,
   output logic                       op1_valid,
   output attr_op_t                   op1,
+  output logic                       op2_valid,
+  output attr_op_t                   op2,
   input  logic [4:0]                 op_free,
 
   // Counter events
@@ -1001,20 +1003,29 @@ module yalu_labeler
   logic [SLOTS-1:0]     s4_pending_next;
   logic [SLOTS-1:0]     first_select;
   logic [SLOTS-1:0]     second_select;
+  logic [SLOTS-1:0]     third_select;
   logic                 has_first;
   logic                 has_second;
+  logic                 has_third;
   attr_op_t             first_op;
   attr_op_t             second_op;
+  attr_op_t             third_op;
   logic                 push_first;
   logic                 push_second;
+  logic                 push_third;
   logic                 s4_drained;
   logic                 close_wait;
 
+  // The three lowest pending slots go first. Every operation of an entry
+  // that does not end a line fits in one cycle, because such an entry holds
+  // at most three: a UNION and two RUN operations.
   always_comb begin
     first_select  = '0;
     second_select = '0;
+    third_select  = '0;
     for (int slot = SLOTS - 1; slot >= 0; slot--) begin
       if (s4_pending[slot]) begin
+        third_select  = second_select;
         second_select = first_select;
         first_select  = '0;
         first_select[slot] = 1'b1;
@@ -1022,8 +1033,10 @@ module yalu_labeler
     end
     has_first  = |first_select;
     has_second = |second_select;
+    has_third  = |third_select;
     first_op   = '0;
     second_op  = '0;
+    third_op   = '0;
     for (int slot = 0; slot < SLOTS; slot++) begin
       if (first_select[slot]) begin
         first_op = s4_slot[slot];
@@ -1031,26 +1044,29 @@ module yalu_labeler
       if (second_select[slot]) begin
         second_op = s4_slot[slot];
       end
+      if (third_select[slot]) begin
+        third_op = s4_slot[slot];
+      end
     end
   end
 
   assign push_first  = s4_valid && has_first && op_free != 5'd0;
   assign push_second = s4_valid && has_second && op_free > 5'd1;
+  assign push_third  = s4_valid && has_third && op_free > 5'd2;
 
-  // Record-empty flags: the first operation that names a label takes it
+  // Record-empty flags: the first operation that names a label takes it.
+  // Only slot 0 holds a UNION, so only the first operation can be one.
   logic first_union;
-  logic second_union;
 
   assign first_union    = first_op.kind == OP_UNION;
-  assign second_union   = second_op.kind == OP_UNION;
   assign fresh_label[0] = first_op.label_a;
   assign fresh_label[1] = first_union ? first_op.label_b : '0;
   assign fresh_label[2] = second_op.label_a;
-  assign fresh_label[3] = second_union ? second_op.label_b : '0;
+  assign fresh_label[3] = third_op.label_a;
   assign fresh_clear[0] = push_first && first_op.label_a != '0;
   assign fresh_clear[1] = push_first && first_union;
   assign fresh_clear[2] = push_second && second_op.label_a != '0;
-  assign fresh_clear[3] = push_second && second_union;
+  assign fresh_clear[3] = push_third && third_op.label_a != '0;
 
   always_comb begin
     op0         = first_op;
@@ -1059,14 +1075,20 @@ module yalu_labeler
     op1         = second_op;
     op1.fresh_a = fresh[2] && second_op.label_a != '0
                && second_op.label_a != fresh_label[0] && second_op.label_a != fresh_label[1];
-    op1.fresh_b = fresh[3] && second_union
-               && second_op.label_b != fresh_label[0] && second_op.label_b != fresh_label[1];
+    op1.fresh_b = 1'b0;
+    op2         = third_op;
+    op2.fresh_a = fresh[3] && third_op.label_a != '0
+               && third_op.label_a != fresh_label[0] && third_op.label_a != fresh_label[1]
+               && third_op.label_a != fresh_label[2];
+    op2.fresh_b = 1'b0;
   end
 
   assign op0_valid = push_first;
   assign op1_valid = push_second;
+  assign op2_valid = push_third;
 
-  assign s4_pending_next = s4_pending & ~(push_first ? first_select : '0) & ~(push_second ? second_select : '0);
+  assign s4_pending_next = s4_pending & ~(push_first ? first_select : '0) & ~(push_second ? second_select : '0)
+                         & ~(push_third ? third_select : '0);
   // Drained when every pending operation goes this cycle, from registers only
   logic [2:0] pending_total;
   logic [2:0] slot_total;
@@ -1080,7 +1102,8 @@ module yalu_labeler
 
   assign s4_drained      = s4_valid && (pending_total == 3'd0
                                      || (pending_total == 3'd1 && op_free != 5'd0)
-                                     || (pending_total == 3'd2 && op_free > 5'd1));
+                                     || (pending_total == 3'd2 && op_free > 5'd1)
+                                     || (pending_total == 3'd3 && op_free > 5'd2));
   assign close_wait      = s4_drained && s4_last && sweep_busy;
   assign line_close      = s4_drained && s4_last && !sweep_busy;
   assign s4_accept       = !s4_valid || (s4_drained && !close_wait);
@@ -1105,7 +1128,7 @@ module yalu_labeler
         pending_total <= s3_valid ? slot_total : '0;
       end else begin
         s4_pending <= s4_pending_next;
-        pending_total <= pending_total - {2'b0, push_first} - {2'b0, push_second};
+        pending_total <= pending_total - {2'b0, push_first} - {2'b0, push_second} - {2'b0, push_third};
       end
     end
   end
@@ -1132,7 +1155,7 @@ module yalu_labeler
 
   logic [1:0] pending_count;
 
-  assign pending_count = (pending_total > 3'd2) ? 2'd2 : pending_total[1:0];
+  assign pending_count = (pending_total > 3'd3) ? 2'd3 : pending_total[1:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1197,6 +1220,11 @@ module yalu_labeler
 
   pending_match : assert property (@(posedge clk) disable iff (!rst_n)
     pending_total == 3'($countones(s4_pending)));
+
+  // An entry that does not end a line leaves S4 in one cycle when the queue
+  // has room
+  entry_fits : assert property (@(posedge clk) disable iff (!rst_n)
+    !s3_valid || (s3_beat && s3_last) || slot_total <= 3'd3);
 
   // The history of the check starts five cycles after a reset, because a
   // reset of three cycles leaves older counts in it.

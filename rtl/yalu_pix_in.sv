@@ -172,10 +172,11 @@ module yalu_pix_in
 
   // pix_ready is registered, so every decision covers a beat that may arrive
   // in the current cycle. A beat that can end the line is let in alone, and
-  // no beat follows a line end until the labeler closes that line, which
-  // keeps the first beat of the next line inside its write latency. While
-  // pix_ready is high, beat 510 may already be on its way, so beat 511 is
-  // held for a busy sweep from column 510 on.
+  // no beat follows a line end until the cycle after the labeler closes that
+  // line, so that the first beat of the next line reaches S1 with the first
+  // previous-line words already fetched and stays inside its write latency.
+  // While pix_ready is high, beat 510 may already be on its way, so beat 511
+  // is held for a busy sweep from column 510 on.
   logic [1:0] ends_pending;
   logic [1:0] ends_pending_next;
   logic       next_is_last_column;
@@ -192,6 +193,7 @@ module yalu_pix_in
       ready_next = skid_count_next == 2'd0
                 && !hold_request
                 && ends_pending_next == 2'd0
+                && !line_close
                 && !(next_is_last_column && (pix_ready || sweep_busy))
                 && !(next_precedes_last && pix_ready && sweep_busy);
     end

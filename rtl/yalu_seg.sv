@@ -136,6 +136,7 @@ module yalu_seg
   logic [63:0]          map_rdata;
   logic [AREA_BITS-1:0] min_area;
   logic                 snapshot;
+  logic                 reset_seen;
 
   logic                 tmap_men;
   logic                 tmap_wen;
@@ -228,6 +229,8 @@ module yalu_seg
   attr_op_t                   op0;
   logic                       op1_valid;
   attr_op_t                   op1;
+  logic                       op2_valid;
+  attr_op_t                   op2;
   logic [4:0]                 op_free;
 
   logic                       count_line;
@@ -287,6 +290,8 @@ module yalu_seg
     .op0              (op0),
     .op1_valid        (op1_valid),
     .op1              (op1),
+    .op2_valid        (op2_valid),
+    .op2              (op2),
     .op_free          (op_free),
     .count_line       (count_line),
     .count_frame      (count_frame),
@@ -437,6 +442,8 @@ module yalu_seg
     .op0           (op0),
     .op1_valid     (op1_valid),
     .op1           (op1),
+    .op2_valid     (op2_valid),
+    .op2           (op2),
     .op_free       (op_free),
     .line_end      (attr_line_end),
     .line_eof      (attr_line_eof),
@@ -592,6 +599,7 @@ module yalu_seg
     .test_enable    (test_enable),
     .count_add      (count_add),
     .snapshot       (snapshot),
+    .reset_seen     (reset_seen),
     .count_snapshot (count_snapshot)
   );
 
@@ -662,7 +670,8 @@ module yalu_seg
     .map_rdata         (map_rdata),
     .min_area          (min_area),
     .min_area_received (min_area_received),
-    .snapshot          (snapshot)
+    .snapshot          (snapshot),
+    .reset_seen        (reset_seen)
   );
 
 endmodule

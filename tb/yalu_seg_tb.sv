@@ -1281,6 +1281,26 @@ module yalu_seg_tb;
     check_counters("at the end");
   endtask
 
+  // Beats with one or two unions, offered at full rate from the start of a
+  // line and in its middle, and dense noise. The labeler's assertion
+  // label_latency checks the seven-cycle label-write limit on every beat.
+  task automatic test_latency();
+    source_paced = 1'b0;
+    ready_mode = READY_ALWAYS;
+    start_run("latency_unions");
+    run_case();
+    check_counters("after latency_unions");
+    next_case("latency_line_start");
+    run_case();
+    check_counters("after latency_line_start");
+    next_case("latency_one_union");
+    run_case();
+    check_counters("after latency_one_union");
+    next_case("latency_noise");
+    run_case();
+    check_counters("at the end");
+  endtask
+
   task automatic test_back_to_back();
     source_paced = 1'b0;
     ready_mode = READY_ALWAYS;
@@ -1365,6 +1385,72 @@ module yalu_seg_tb;
     #(reset_skew);
     rst_n = 1'b1;
     wait_clk_side_ready();
+  endtask
+
+  // COUNTn reads around the start of a clk reset, with rst_n falling at 20
+  // phases against pclk. The snapshot must not change while a read can
+  // capture it without an error: a read returns the last snapshot, or 0
+  // with pslverr once the pclk side reports the reset.
+  task automatic test_count_read_at_clk_reset();
+    logic [31:0] snapshot_lines;
+    logic [31:0] rdata;
+    bit          error;
+    bit          aborted;
+    int          refused;
+    int          kept;
+    refused = 0;
+    kept    = 0;
+    wait_clk_side_ready();
+    apb_write(REG_MIN_AREA, cfg_mem[0]);
+    send_flush();
+    clk_ticks(IDLE_CYCLES);
+    for (int phase = 0; phase < 20; phase++) begin
+      clear_line();
+      send_line(1, 1'b1, 1'b1);
+      clk_ticks(IDLE_CYCLES);
+      apb_write(REG_COUNT_SNAP, 32'h1);
+      apb_read(REG_COUNT + 12'h4, snapshot_lines);
+      if (snapshot_lines == 32'h0) begin
+        fail("COUNT1 reads 0 after a labeled line and COUNT_SNAP");
+      end
+      apb_align();
+      fork
+        begin
+          #(real'(phase) * PCLK_PERIOD / 20.0);
+          rst_n = 1'b0;
+          on_clk_reset();
+        end
+        begin
+          for (int read = 0; read < 6; read++) begin
+            apb_transfer(1'b0, REG_COUNT + 12'h4, 32'h0, 1'b0, rdata, error, aborted);
+            if (!error && rdata !== snapshot_lines) begin
+              fail($sformatf("COUNT1 read %0d at phase %0d of a clk reset start returned %0d without pslverr, last snapshot %0d",
+                             read, phase, rdata, snapshot_lines));
+            end
+            if (error && rdata !== 32'h0) begin
+              fail($sformatf("COUNT1 read with pslverr at phase %0d returned %08h, not zero", phase, rdata));
+            end
+            if (error) begin
+              refused++;
+            end else begin
+              kept++;
+            end
+          end
+        end
+      join
+      clk_ticks(RESET_CYCLES);
+      @(posedge clk);
+      #(reset_skew);
+      rst_n = 1'b1;
+      wait_clk_side_ready();
+      apb_write(REG_MIN_AREA, cfg_mem[0]);
+      send_flush();
+      clk_ticks(IDLE_CYCLES);
+    end
+    if (refused == 0 || kept == 0) begin
+      fail($sformatf("COUNT1 reads at a clk reset start: %0d kept the snapshot and %0d were refused, both kinds expected",
+                     kept, refused));
+    end
   endtask
 
   task automatic test_clk_reset();
@@ -2240,11 +2326,13 @@ module yalu_seg_tb;
         test_min_area_after_clk_reset();
         test_record_cut_by_clk_reset();
         test_map_write_under_clk_reset();
+        test_count_read_at_clk_reset();
       end
       "back_to_back": begin
         test_back_to_back();
         test_beat_511_hold();
       end
+      "latency":         test_latency();
       "apb_reset":       test_apb_reset();
       "overflow":        test_overflow();
       "markers": begin
