@@ -40,7 +40,6 @@
       "+test=backpressure",
       "+test=clk_reset",
       "+test=back_to_back",
-      "+test=latency",
       "+test=apb_reset",
       "+test=overflow",
       "+test=markers",

@@ -1284,10 +1284,9 @@ module yalu_seg_tb;
   // Beats with one or two unions, offered at full rate from the start of a
   // line and in its middle, and dense noise. The labeler's assertion
   // label_latency checks the seven-cycle label-write limit on every beat.
+  // The run is at full rate with rec_tready high and starts at a frame end.
   task automatic test_latency();
-    source_paced = 1'b0;
-    ready_mode = READY_ALWAYS;
-    start_run("latency_unions");
+    next_case("latency_unions");
     run_case();
     check_counters("after latency_unions");
     next_case("latency_line_start");
@@ -2330,9 +2329,9 @@ module yalu_seg_tb;
       end
       "back_to_back": begin
         test_back_to_back();
+        test_latency();
         test_beat_511_hold();
       end
-      "latency":         test_latency();
       "apb_reset":       test_apb_reset();
       "overflow":        test_overflow();
       "markers": begin
