@@ -187,7 +187,7 @@ cases. None of the rows changes which components are merged.
    * - 14
      - A line ends with ``pix_eol`` at beat 20, right after a line end that
        closed 40 components. The sweep of that line end takes about
-       128 + 6 x 40 = 368 cycles, and the short line closes only when it
+       128 + 8 x 40 = 448 cycles, and the short line closes only when it
        ends. The beat accepted right after the short line waits in S0 for
        the close.
      - Low
@@ -216,8 +216,8 @@ cases. None of the rows changes which components are merged.
        value nearest the estimate. No capacity in the allowed range reaches
        30,000 (Yalu-SEG specification, section 13), so the planned size is
        corrected to 45,000 with a sign-off ceiling of 67,500 (row 11).
-     - Instance count of the synthesis run, 45,155 on the current RTL
-       (run r11).
+     - Instance count of the synthesis run, 48,069 on the current RTL
+       (run r17).
    * - 17
      - Line N-2 is solid, line N-1 has one-pixel teeth at every odd column
        and line N is solid. Every beat of line N has two possible unions
@@ -232,8 +232,8 @@ cases. None of the rows changes which components are merged.
        ``bench_line_cycles``.
    * - 18
      - A line end that closes 80 components starts a sweep of about
-       128 + 6 x 80 = 608 cycles, and ``pix_ready`` holds back beat 511 of
-       the next line for about 100 cycles. Counter 6 does not count these
+       128 + 8 x 80 = 768 cycles, and ``pix_ready`` holds back beat 511 of
+       the next line for about 250 cycles. Counter 6 does not count these
        cycles, so the counters do not show the hold.
      - Low
      - Changed. The hold is made at the input port, not in a stage, and is
@@ -274,7 +274,7 @@ cases. None of the rows changes which components are merged.
        each, so a next line that pushes an operation every cycle fills the
        queue sooner.
      - Low
-     - No change. A sweep reads one record about every six cycles and at
+     - No change. A sweep reads one record about every nine cycles and at
        most ``LABELS`` records a line end. The resulting hold is counted in
        counter 5.
      - Bench run comb, with a line that pushes one RUN a beat right after
@@ -519,15 +519,18 @@ the pins and gets the old word.
      - RTL assertion ``merge_saturates`` on every merge. Bench run
        long_components (row 35).
    * - 39
-     - The sweep stops at a closed root for seven cycles instead of six,
-       because the record read returns four cycles after ``rd_gnt``. A
-       line end closing 40 components now takes about 128 + 7 x 40 = 408
-       cycles (row 14), one closing 80 about 688 (row 18), and the sweep
-       reads a record about every seven cycles (row 21). At one line
-       every 576 cycles, about 63 closes fit in the next line before beat
-       511 is held, against about 74 before. The committed cases are the
-       same with a close cost of six or seven cycles in the reference
-       model, so no test checks the four-cycle latency.
+     - The sweep stops at a closed root for eight cycles, because the
+       record read returns four cycles after ``rd_gnt``: nine cycles pass
+       from judging a closed root to judging the next label, against one
+       for a label that stays. A line end closing 40 components takes
+       about 128 + 8 x 40 = 448 cycles (row 14), one closing 80 about 768
+       (row 18), and the sweep reads a record about every nine cycles
+       (row 21). A line end that closes 60 components emits its last
+       record 552 cycles after the line end, and one that closes one
+       component after 21. At one line every 576 cycles, about 55 closes
+       fit in the next line before beat 511 is held. The committed cases
+       are the same with a close cost of six or seven cycles in the
+       reference model, so no test checks the four-cycle latency.
      - Low
      - No change. Inspection frames close a few components a line, and
        the longer sweep only lengthens the holds of rows 14 and 18. A

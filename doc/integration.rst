@@ -352,7 +352,9 @@ discards beats up to the first beat with ``pix_eof`` that arrives once the
 ``pclk`` side has sent MIN_AREA again (Yalu-SEG interface, section 2). A
 record receiver must drop a partial record when ``rst_n`` is asserted, which
 it does if it shares ``rst_n``. After a ``presetn`` reset software must write
-MIN_AREA again (Yalu-SEG interface, section 7).
+MIN_AREA again (Yalu-SEG interface, section 7). If that reset cancelled the
+resend of MIN_AREA after a ``clk`` reset, this write also restarts
+labeling.
 
 The test pins must be set by mode as listed below. While ``scan_mode`` is
 high the clock gates are open and the reset synchronizers pass ``rst_n`` and

@@ -31,7 +31,8 @@ Port             Dir  Width  Clock      Function
 ``rec_tready``   in   1      ``clk``    Record beat can be taken
 ``rec_tdata``    out  64     ``clk``    Record beat
 ``rec_tlast``    out  1      ``clk``    Second beat of a record
-``pclk``         in   1                 APB clock, 50 MHz, asynchronous
+``pclk``         in   1                 APB clock, 50 MHz or lower,
+                                        asynchronous
 ``presetn``      in   1      async      Reset of the ``pclk`` domain,
                                         active low
 ``apb_psel``     in   1      ``pclk``   Select
@@ -48,6 +49,11 @@ Port             Dir  Width  Clock      Function
 ``scan_out``     out  8                 Chain tails 0 to 7, low outside
                                         shift
 ===============  ===  =====  =========  ===================================
+
+``pclk`` may run at any frequency up to 50 MHz, and it may stop while no
+APB transfer is in progress. Labeling runs without it. After a ``clk``
+reset, labeling starts only once ``pclk`` runs again, because the ``pclk``
+side sends MIN_AREA again (section 7).
 
 In functional mode ``scan_en`` and ``scan_mode`` are low. In scan shift both
 are high, the clock gates are open, and the reset synchronizers pass
@@ -208,17 +214,24 @@ MAP_RDATA_LO, MAP_RDATA_HI
    Hold the word of the last completed map read.
 
 STATUS
-   Bit 0 is 1 from the start of a ``clk`` reset until the ``pclk`` side has
-   seen that reset end, which takes a few cycles of both clocks after the
-   ``clk`` domain leaves reset. Bits 31:1 are 0.
+   Bit 0 is 1 from the second ``pclk`` edge after a ``clk`` reset starts,
+   because the ``pclk`` side learns of the reset through a two-flop
+   synchronizer, until the ``pclk`` side has seen that reset end, which
+   takes a few cycles of both clocks after the ``clk`` domain leaves reset.
+   A ``clk`` reset that ends while ``presetn`` is low is seen only after
+   ``presetn`` rises, so bit 0 then reads 1 until a few cycles after that.
+   While bit 0 is 1, crossing writes and COUNTn reads complete at once with
+   ``apb_pslverr``. A COUNTn read in the cycles before bit 0 rises returns
+   the last snapshot without an error. Bits 31:1 are 0.
 
 COUNT_SNAP
    A write, with any data, copies the eight counters to COUNT0 to COUNT7 in
    one ``clk`` cycle.
 
 COUNTn
-   The snapshot of counter ``n`` from the last COUNT_SNAP. The counters are
-   listed in the Yalu-SEG specification, section 7.
+   The snapshot of counter ``n`` from the last COUNT_SNAP. A ``clk`` reset
+   clears the snapshots while STATUS[0] reads 1. The counters are listed in
+   the Yalu-SEG specification, section 7.
 
 A map word ``w`` holds the thresholds of columns ``4w`` to ``4w+3``. Bits
 ``16i+7`` to ``16i`` are the low threshold of column ``4w+i``, and bits
@@ -338,6 +351,12 @@ below.
        A map write writes the whole held word or nothing, and a snapshot is
        taken or not. The held data has no reset, so no reset value is ever
        applied in place of the command.
+   * - ``presetn``
+     - MIN_AREA sent again by the ``pclk`` side after a ``clk`` reset
+     - The resend is cancelled, unless the ``clk`` side has already taken
+       it, so the discard window stays open until software writes
+       MIN_AREA. The MIN_AREA write that software makes after a ``presetn``
+       reset then also restarts labeling.
    * - ``presetn``
      - Labeling and records
      - Not affected. The ``clk`` side keeps the last MIN_AREA it received.

@@ -35,13 +35,27 @@ Swath                          2,048 columns, 512 beats of four pixels a line
 Line period                    576 cycles (512 data, 64 blanking)
 Line rate                      199.7 klines/s
 Label capacity ``LABELS``      128 (128 to 255 allowed, section 13)
-Size                           45,000 instances planned, 45,155
+Size                           45,000 instances planned, 48,069
                                synthesized, nine SRAM macros
 =============================  ==============================================
 
-The throughput of four pixels a cycle is sustained on inspection frames. A
-beat that may need two unions holds the input for one cycle, and dense
-patterns can hold it longer (section 6).
+The throughput of one line every 576 cycles is sustained on inspection
+frames, in which every line meets the limits below with ``rec_tready``
+high.
+
+* The line has 512 beats and ``pix_eol`` on beat 511 alone.
+* At most 28 of its beats have two possible unions (section 2).
+* Its line end closes at most 40 components.
+* In any 16 consecutive beats it makes at most 12 attribute operations
+  (section 4), a UNION counting as two.
+
+At full rate a line without foreground takes 518 cycles, and each beat with
+two possible unions holds S0 to S2 for one cycle and costs the input two. A
+line end that closes 40 components adds no cycle to the next line, and one
+that closes 55 adds about 47, because beat 511 waits for the sweep
+(section 6). These figures were measured with the bench of run r17 on lines
+offered back to back. Dense patterns beyond these limits hold the input
+longer (section 6).
 
 2. Units and pipeline
 =====================
@@ -97,8 +111,8 @@ S3     The union is written to the table and to every pipeline register
        that holds a label, so the next lookups see it. The four labels
        are written to the label line, and the runs of the beat are
        formed into attribute operations.
-S4     The operations are pushed to the attribute queue, at most two a
-       cycle. After the last beat of a line, the line closes here.
+S4     The operations are pushed to the attribute queue, at most three
+       a cycle. After the last beat of a line, the line closes here.
 =====  ================================================================
 
 A beat that is not held has its labels written four cycles after it is
@@ -193,7 +207,7 @@ section 5, and then it and every label that points at it are freed and
 their entries reset. The walk then resumes at the next label. A non-root
 label is freed when neither of its stored flags is set, because no later
 lookup can reach it. A sweep therefore takes about ``LABELS`` cycles plus
-about seven cycles for each closed component.
+about eight cycles for each closed component.
 
 When no ordinary label is free, S2 is held while the sweep is busy. Only
 with the sweep idle does a run take the overflow label. If label ``LABELS``
@@ -237,7 +251,11 @@ Bits       Width   Field
 =========  ======  ====================================================
 
 The labeler pushes the operations of a beat from S4 in program order, at
-most two a cycle, into a 16-entry queue. If it cannot push all of them, it
+most three a cycle, into a 16-entry queue. A beat that does not end a line
+has at most three operations (a UNION and two RUN operations), so it leaves
+S4 in one cycle when the queue has room for them. The last beat of a line
+can have five, with the close of the run before it and LINE_END, and then
+takes two cycles. If the queue has no room for the operations, the labeler
 holds S4 and the stages behind it. The operation fields are listed below (95
 bits in total).
 
@@ -352,8 +370,9 @@ Beat with two possible unions  S0 to S2 held one cycle,         None
                                ``pix_ready`` low while the
                                beat is in S1
 Line end                       ``pix_ready`` low until the      None
-                               line closes, first beat of the
-                               next line waits in S0
+                               cycle after the line close,
+                               first beat of the next line
+                               waits in S0
 Start of a line                ``pix_ready`` low while the      None
                                first previous-line words are
                                fetched
@@ -397,9 +416,9 @@ Index  Counts
 =====  ==============================================================
 0      Frames labeled
 1      Lines labeled
-2      Records emitted
+2      Records emitted, counted when written to the record FIFO
 3      Components dropped
-4      Runs given the overflow label
+4      Runs of a line given the overflow label, each counted once
 5      Cycles in which S4 was held by a full attribute queue
 6      Cycles in which S2 waited for a free label or a line close
        waited for the sweep
@@ -407,7 +426,8 @@ Index  Counts
 =====  ==============================================================
 
 Counter 6 does not count the cycles in which ``pix_ready`` holds back beat
-511 for a busy sweep.
+511 for a busy sweep. During traffic a snapshot of counter 2 can lead the
+output by the records still in the FIFO.
 
 8. Registers
 ============
@@ -460,7 +480,9 @@ Each domain has a separate reset, which passes through ``yalu_reset_sync``.
 edges. ``rst_n`` is sampled by the two flops of its synchronizer, so the
 ``clk`` reset is asserted at the second rising ``clk`` edge after ``rst_n``
 falls and ends at the second rising edge after it rises. ``rst_n`` must be
-held low for at least three ``clk`` cycles with ``clk`` running. The flops
+held low for at least three ``clk`` cycles with ``clk`` running, whatever
+the ``pclk`` period, because the ``clk`` side keeps its reset indicator
+until the ``pclk`` side has seen it. The flops
 that drive the map SRAM then change only after a ``clk`` edge, and their
 paths from the reset are timed against the macro's 0.85 ns address hold like
 any other path. An asynchronous assertion could move the address of a map
@@ -469,8 +491,10 @@ drive their resets directly. A reset of one domain alone has the following
 effect.
 
 * A ``clk`` reset empties the pipeline, the tables, the queue and the FIFO,
-  clears the counters and their snapshots, and returns ``MIN_AREA`` on the
-  ``clk`` side to 1. It holds ``pix_ready`` and ``rec_tvalid`` low and keeps
+  clears the counters, and returns ``MIN_AREA`` on the ``clk`` side to 1.
+  The snapshots keep their values during the reset and are cleared once the
+  ``clk`` side learns that the ``pclk`` side has seen it, while the ``pclk``
+  side refuses COUNTn reads. It holds ``pix_ready`` and ``rec_tvalid`` low and keeps
   the threshold map. The ``clk`` side takes no command until the ``pclk``
   side has seen the reset, and the ``pclk`` side then sends ``MIN_AREA``
   again by itself before any waiting access. After the reset ends, beats are
@@ -750,16 +774,17 @@ Netlist                     LABELS  Instances  Note
 ==========================  ======  =========  ==========================
 First synthesis             192     54,816     Planned capacity
 First synthesis             128     46,283     Nearest the estimate
-Current RTL                 128     45,155     7,013 flops, 9 macros,
-                                               cell area 0.665 mm2
+Current RTL                 128     48,069     7,012 flops, 9 macros,
+                                               cell area 0.692 mm2
 Estimate of the block                          30,000
 requirements
 Planned size                                   45,000
 Sign-off ceiling                               67,500
 ==========================  ======  =========  ==========================
 
-The equivalence table costs about 118 cells a label, against 80 in the
-plan, and the rest of the design is a fixed part of about 31,000 cells. The
+In the first synthesis the equivalence table costs about 118 cells a
+label, against 80 in the plan, and the rest of the design is a fixed part
+of about 31,000 cells. The
 fixed part includes about 4,600 tie cells, because synthesis gives every
 constant pin its own tie cell (``RESET_B`` of flops without reset, and the
 BIST, mask and delay pins of the SRAMs). No capacity in the allowed range
@@ -869,6 +894,16 @@ commit ee1f59d, which holds both (run r11), gives 45,155 instances (45,146
 cells, 9 macros), 7,013 flip-flops (90 more) and 0.665 mm2 of cell area.
 The starting utilization rises to 52.0%, so the outline holds.
 
+The sixth change lets S4 push three attribute operations a cycle, through a
+third write port of the queue, and the seventh raises ``pix_ready`` one
+cycle after a line close instead of in it. With both, every beat outside the
+four cases of section 6 has its labels written within seven cycles. The
+eighth change clears the counter snapshots only once the ``pclk`` side has
+seen a ``clk`` reset. Synthesis of commit f1141a2, which holds the three
+(run r17), gives 48,069 instances (48,060 cells, 9 macros), 7,012
+flip-flops and 0.692 mm2 of cell area. The starting utilization rises to
+52.9%, so the outline holds.
+
 ===========================  ==============================================
 Change                       Reason
 ===========================  ==============================================
@@ -892,4 +927,21 @@ Beat 511 held for a busy     Design review, row 18, and its bench check in
 sweep from column 510 on     run ``back_to_back``: with ``pix_ready`` high
                              beat 511 was admitted while the sweep was
                              busy, and the line close waited instead
+S4 pushes up to three        Bench run back_to_back, cases latency_unions
+operations a cycle           and latency_one_union: an entry of three
+                             operations held S4, S3 and S2 for a cycle
+                             while the queue had room, and labels were
+                             written up to nine cycles after entry
+``pix_ready`` rises one      Bench run back_to_back, case
+cycle after a line close     latency_line_start: the first beat of a line
+                             waited in S1 for the first previous-line word,
+                             and with two-union holds in it and the two
+                             beats behind it the third beat took eight
+                             cycles
+Counter snapshots cleared    Bench run clk_reset: a COUNTn read at the
+once the ``pclk`` side has   start of a ``clk`` reset returned 0 without
+seen a ``clk`` reset         ``apb_pslverr`` after the last snapshot was
+                             1, because the reset itself cleared the
+                             snapshots before the ``pclk`` side refused
+                             reads
 ===========================  ==============================================
