@@ -5,8 +5,9 @@
 # ============================================================================
 #
 # Run from the repository root after make handoff, with FLOW_BUILD set as
-# for the flow. Each view is cut to half its length, and the func SDC gets
-# one port that the block does not have. Every read-back must fail.
+# for the flow. Each view is cut to half its length, the func SDC is also
+# cut at a command boundary, and it gets one port that the block does not
+# have, with its end line counted again. Every read-back must fail.
 
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -51,9 +52,16 @@ for view in gds:yalu_seg.gds netlist:yalu_seg.v lef:yalu_seg.lef liberty:yalu_se
   expect_failure "truncated $kind" flow/handoff/readback.sh "$kind" "$(truncated "$file")" slow
 done
 
-# A constraint on a port that is not in the netlist
-cp "$handoff/yalu_seg_func.sdc" "$folder/unmatched.sdc"
+# An SDC cut at a command boundary: the last command and the end line gone
+grep -v '^#' "$handoff/yalu_seg_func.sdc" | head -n -1 > "$folder/cut.sdc"
+expect_failure "SDC cut at a command boundary" flow/handoff/readback.sh sdc "$folder/cut.sdc"
+
+# A constraint on a port that is not in the netlist, in a copy whose end
+# line counts it, so that only the port can fail the read-back
+head -n -1 "$handoff/yalu_seg_func.sdc" > "$folder/unmatched.sdc"
 echo 'set_input_delay 1.0 -clock [get_clocks {clk}] [get_ports {pix_strobe}]' >> "$folder/unmatched.sdc"
+lines=$(grep -c -v -E '^[[:space:]]*(#|$)' "$folder/unmatched.sdc")
+echo "# end of the yalu_seg func hand-off SDC: $lines command lines" >> "$folder/unmatched.sdc"
 expect_failure "unmatched port in the SDC" flow/handoff/readback.sh sdc "$folder/unmatched.sdc"
 
 expect_failure "missing LEF" flow/handoff/readback.sh lef "$folder/missing.lef"

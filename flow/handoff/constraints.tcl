@@ -24,6 +24,15 @@ set ::clock_tree_built 1
 set timing(scan_ports_free) 0
 read_constraints $mode
 
-# write_sdc resolves every helper of the project SDC into plain commands
-write_sdc -no_timestamp $handoff/${name}_$mode.sdc
-puts "handoff: wrote $handoff/${name}_$mode.sdc"
+# write_sdc resolves every helper of the project SDC into plain commands.
+# The last line counts the lines before it that are not comments, so that
+# the read-back finds a copy cut anywhere, also at a command boundary.
+set path $handoff/${name}_$mode.sdc
+write_sdc -no_timestamp $path
+set handle [open $path]
+set commands [llength [lsearch -all -inline -not -regexp [split [read $handle] \n] {^\s*(#|$)}]]
+close $handle
+set handle [open $path a]
+puts $handle "# end of the $name $mode hand-off SDC: $commands command lines"
+close $handle
+puts "handoff: wrote $path ($commands command lines)"

@@ -254,6 +254,17 @@ if {$view eq "spef"} {
 if {$view eq "sdc"} {
     link_netlist [env_or HANDOFF_NETLIST $flow(block)/handoff/$name.v] $corner
     reading $path
+    # The last line must be the end line that the hand-off writes, with the
+    # count of the command lines before it.
+    set handle [open $path]
+    set lines [split [string trimright [read $handle]] \n]
+    close $handle
+    set commands [llength [lsearch -all -inline -not -regexp [lrange $lines 0 end-1] {^\s*(#|$)}]]
+    if {![regexp {^# end of the \S+ \S+ hand-off SDC: (\d+) command lines$} [lindex $lines end] -> expected]} {
+        fault "$path does not end with the hand-off end line"
+    } elseif {$commands != $expected} {
+        fault "$path holds $commands command lines, its end line counts $expected"
+    }
     read_sdc $path
     set clocks [lsort [lmap clock [all_clocks] { get_name $clock }]]
     if {$clocks ne {clk pclk}} { fault "clocks $clocks, expected clk and pclk" }
