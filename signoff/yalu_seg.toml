@@ -90,4 +90,4 @@ reason = "map read data held in clk flops until the synchronized acknowledge com
 [[crossing]]
 scheme = "qualified"
 from   = ["u_counters.count_snapshot"]
-reason = "counter snapshot held in clk flops after its acknowledged snapshot command; read only between snapshots"
+reason = "counter snapshot held in clk flops after its acknowledged snapshot command; read only between snapshots, and after a clk reset cleared only once the pclk side has seen the reset and refuses COUNTn reads"
