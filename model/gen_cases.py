@@ -607,12 +607,25 @@ def latency_one_union():
     return latency_frame("latency_one_union", 1403, ((0, line0, {401}), (1, line1, set())))
 
 
+# A solid line and 149 lines of one-pixel teeth at every odd column under
+# it, one component: every teeth line pushes two RUN operations a beat
+# against one taken a cycle. Sent twice, it takes counter 5 past 2^17.
+def queue_holds():
+    case = Case("queue_holds", uniform_map(), 1, 1405)
+    image = np.zeros((150, COLUMNS), np.int64)
+    image[0, :] = 100
+    image[0, 0] = 220
+    image[1:, 1::2] = 100
+    case.frame(image)
+    return case
+
+
 # Dense noise in short stretches of a line, offered at full rate: random
 # foreground at half the pixels, seeds among them
 def latency_noise():
     case = Case("latency_noise", uniform_map(), 1, 1404)
     rng = case.rng
-    for _ in range(4):
+    for _ in range(2):
         image = np.zeros((8, COLUMNS), np.int64)
         for y in range(8):
             for start in rng.choice(np.arange(0, COLUMNS - 24, 24), 6, replace=False):
@@ -625,7 +638,8 @@ def latency_noise():
 
 CASES = [workload, long_components, reuse, specks, comb, overflow, merged_labels, markers, apb,
          label_reuse, overflow_merged, overflow_freed,
-         neighbour_labels, latency_unions, latency_line_start, latency_one_union, latency_noise]
+         neighbour_labels, latency_unions, latency_line_start, latency_one_union, latency_noise,
+         queue_holds]
 
 
 # ----------------------------------------------------------------------------

@@ -1402,11 +1402,11 @@ module yalu_seg_tb;
     wait_clk_side_ready();
     apb_write(REG_MIN_AREA, cfg_mem[0]);
     send_flush();
-    clk_ticks(IDLE_CYCLES);
+    clk_ticks(64);
     for (int phase = 0; phase < 20; phase++) begin
       clear_line();
       send_line(1, 1'b1, 1'b1);
-      clk_ticks(IDLE_CYCLES);
+      clk_ticks(64);
       apb_write(REG_COUNT_SNAP, 32'h1);
       apb_read(REG_COUNT + 12'h4, snapshot_lines);
       if (snapshot_lines == 32'h0) begin
@@ -1444,7 +1444,7 @@ module yalu_seg_tb;
       wait_clk_side_ready();
       apb_write(REG_MIN_AREA, cfg_mem[0]);
       send_flush();
-      clk_ticks(IDLE_CYCLES);
+      clk_ticks(64);
     end
     if (refused == 0 || kept == 0) begin
       fail($sformatf("COUNT1 reads at a clk reset start: %0d kept the snapshot and %0d were refused, both kinds expected",
@@ -2163,6 +2163,42 @@ module yalu_seg_tb;
     end
   endtask
 
+  // Counter 5 read every 2,000 pclk cycles while 298 teeth lines hold the
+  // queue. It must grow, by no more than the clk cycles between two reads,
+  // and pass 2^17, so that every bit up to bit 17 is seen to count.
+  task automatic test_queue_hold_count();
+    logic [31:0] holds;
+    logic [31:0] last_holds;
+    longint      last_cycle;
+    bit          streaming;
+    next_case("queue_holds");
+    apb_write(REG_COUNT_SNAP, 32'h1);
+    apb_read(REG_COUNT + 12'(4 * COUNT_QUEUE_HOLD), last_holds);
+    last_cycle = cycle;
+    streaming  = 1'b1;
+    fork
+      begin
+        run_case();
+        run_case();
+        streaming = 1'b0;
+      end
+      while (streaming) begin
+        pclk_ticks(2000);
+        apb_write(REG_COUNT_SNAP, 32'h1);
+        apb_read(REG_COUNT + 12'(4 * COUNT_QUEUE_HOLD), holds);
+        if (holds < last_holds || longint'(holds - last_holds) > cycle - last_cycle) begin
+          fail($sformatf("counter 5 went from %0d to %0d in %0d clk cycles", last_holds, holds, cycle - last_cycle));
+        end
+        last_holds = holds;
+        last_cycle = cycle;
+      end
+    join
+    $display("queue holds after queue_holds: %0d", last_holds);
+    if (last_holds < 32'h0002_0000) begin
+      fail($sformatf("counter 5 reached only %0d under the teeth lines, below 2^17", last_holds));
+    end
+  endtask
+
   // rst_n asserted while the second beat of a record waits. The record is
   // lost, and the first beat after the reset starts the next record.
   task automatic test_record_cut_by_clk_reset();
@@ -2315,6 +2351,7 @@ module yalu_seg_tb;
         ready_mode = READY_ALWAYS;
         test_plain("comb");
         test_sweep_reads();
+        test_queue_hold_count();
       end
       "backpressure": begin
         test_backpressure();
