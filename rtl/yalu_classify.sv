@@ -17,6 +17,7 @@ module yalu_classify
   input  logic                 beat_eof,
   output logic                 beat_take,
   input  logic                 line_close,
+  output logic                 prefetch_restart,
 
   // S1
   output logic                 s1_valid,
@@ -203,14 +204,18 @@ module yalu_classify
   logic [BEAT_BITS-1:0] command_addr;
   logic [63:0]          command_data;
   logic                 command_issue;
+  logic                 write_blocked;
   logic                 write_done;
-
-  assign command_issue = command_pending && !fetch_issue;
 
   // Words fetched before the line's first beat may predate a map write, so a
   // write in that window restarts the prefetch from column 0. Later in a
-  // line the words already fetched keep their old thresholds.
-  assign refetch = command_issue && !command_read && !line_started && !beat_take;
+  // line the words already fetched keep their old thresholds. A write waits
+  // while the first beat waits in S0, and pix_ready falls in the cycle of a
+  // restart, so that at most one beat waits for the new words.
+  assign write_blocked    = !command_read && !line_started && beat_valid && !beat_take;
+  assign command_issue    = command_pending && !fetch_issue && !write_blocked;
+  assign refetch          = command_issue && !command_read && !line_started && !beat_take;
+  assign prefetch_restart = refetch;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

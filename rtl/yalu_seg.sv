@@ -88,6 +88,8 @@ module yalu_seg
   logic                 beat_take;
   logic                 beat_accepted;
   logic                 hold_request;
+  logic                 prefetch_restart;
+  logic                 input_hold;
   logic                 line_close;
   logic                 sweep_busy;
   logic                 min_area_received;
@@ -108,12 +110,14 @@ module yalu_seg
     .beat_eof          (beat_eof),
     .beat_take         (beat_take),
     .beat_accepted     (beat_accepted),
-    .hold_request      (hold_request),
+    .hold_request      (input_hold),
     .line_close        (line_close),
     .sweep_busy        (sweep_busy),
     .min_area_received (min_area_received),
     .count_marker      (count_marker)
   );
+
+  assign input_hold = hold_request || prefetch_restart;
 
   // ==========================================================================
   // Classifier and threshold map
@@ -155,6 +159,7 @@ module yalu_seg
     .beat_eof      (beat_eof),
     .beat_take     (beat_take),
     .line_close    (line_close),
+    .prefetch_restart (prefetch_restart),
     .s1_valid      (s1_valid),
     .s1_data       (s1_data),
     .s1_column     (s1_column),

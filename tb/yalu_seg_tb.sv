@@ -1300,6 +1300,46 @@ module yalu_seg_tb;
     check_counters("at the end");
   endtask
 
+  // A map write of word 5 with its own value starts at 40 offsets, 2 ns
+  // apart, from six cycles after beat 500 of a line, so that it reaches the
+  // map at every cycle around the start of the next line, whose first three
+  // beats each have two possible unions. A write applied just before
+  // the first beat restarts the threshold prefetch, and label_latency checks
+  // that the beats let in around it keep the label-write limit. The run is
+  // at full rate, on the uniform map of latency_noise (low 50, high 200).
+  task automatic test_map_write_at_line_start();
+    for (int offset = 0; offset < 40; offset++) begin
+      apb_write(REG_MAP_ADDR, 32'h5);
+      apb_write(REG_MAP_WDATA_LO, 32'hC832_C832);
+      expect_one(make_record(13, 7 * 220 + 6 * 100, 220, 7, 1'b0, 1'b0, 0, 12, 0, 1), line_ends + 2);
+      fork
+        begin
+          clear_line();
+          for (int column = 0; column <= 12; column += 2) begin
+            line_pixels[column] = 8'd220;
+          end
+          send_line(BEATS, 1'b0, 1'b1);
+          clear_line();
+          for (int column = 1; column <= 11; column += 2) begin
+            line_pixels[column] = 8'd100;
+          end
+          send_line(BEATS, 1'b0, 1'b1);
+        end
+        begin
+          wait (line_beat == BEATS - 12);
+          clk_ticks(6);
+          #(2.0 * offset);
+          apb_write(REG_MAP_WDATA_HI, 32'hC832_C832);
+        end
+      join
+      clear_line();
+      send_line(BEATS, 1'b1, 1'b1);
+      add_frame_counts(3, 1, 0, 0);
+      drain();
+    end
+    check_counters("after map writes at line starts");
+  endtask
+
   task automatic test_back_to_back();
     source_paced = 1'b0;
     ready_mode = READY_ALWAYS;
@@ -2367,6 +2407,7 @@ module yalu_seg_tb;
       "back_to_back": begin
         test_back_to_back();
         test_latency();
+        test_map_write_at_line_start();
         test_beat_511_hold();
       end
       "apb_reset":       test_apb_reset();
