@@ -253,8 +253,9 @@ below. Where the order is free, a test must accept each outcome listed.
    * - APB map write and threshold prefetch of the same map word
      - The write is applied in a ``clk`` cycle without a prefetch read.
        Words are prefetched up to four beats ahead of the beat in S0. A
-       write applied before the first beat of a line leaves S0 restarts the
-       prefetch, so the whole line uses the new word. A write applied later
+       write applied before the first beat of a line reaches S0 restarts
+       the prefetch, so the whole line uses the new word. While the first
+       beat waits in S0, a write waits until it leaves. A write applied later
        in a line is seen by the beats whose word is fetched after it, and
        the words already fetched keep their old thresholds. A beat is
        classified with either the old or the new word, never a mix. A map

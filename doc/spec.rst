@@ -53,8 +53,8 @@ At full rate a line without foreground takes 518 cycles, and each beat with
 two possible unions holds S0 to S2 for one cycle and costs the input two. A
 line end that closes 40 components adds no cycle to the next line, and one
 that closes 55 adds about 47, because beat 511 waits for the sweep
-(section 6). These figures were measured with the bench of run r17 on lines
-offered back to back. Dense patterns beyond these limits hold the input
+(section 6). These figures were measured with the testbench on the RTL of
+commit f1141a2, on lines offered back to back. Dense patterns beyond these limits hold the input
 longer (section 6).
 
 2. Units and pipeline
@@ -360,7 +360,7 @@ cycle. When the FIFO is full, the sweep waits.
 =========
 
 The causes that can hold the input or a stage are listed below, with the
-counter that counts them (section 7). The first four occur in normal
+counter that counts them (section 7). The first five occur in normal
 operation.
 
 =============================  ===============================  =======
@@ -376,6 +376,10 @@ Line end                       ``pix_ready`` low until the      None
 Start of a line                ``pix_ready`` low while the      None
                                first previous-line words are
                                fetched
+Map write before the first     Threshold prefetch restarts,     None
+beat of a line                 ``pix_ready`` low in that
+                               cycle, first beat waits in S0
+                               up to two cycles
 Next beat can be beat 511      ``pix_ready`` high for that      None
                                beat alone, and low while the
                                sweep is busy
@@ -895,14 +899,16 @@ cells, 9 macros), 7,013 flip-flops (90 more) and 0.665 mm2 of cell area.
 The starting utilization rises to 52.0%, so the outline holds.
 
 The sixth change lets S4 push three attribute operations a cycle, through a
-third write port of the queue, and the seventh raises ``pix_ready`` one
-cycle after a line close instead of in it. With both, every beat outside the
-four cases of section 6 has its labels written within seven cycles. The
-eighth change clears the counter snapshots only once the ``pclk`` side has
-seen a ``clk`` reset. Synthesis of commit f1141a2, which holds the three
-(run r17), gives 48,069 instances (48,060 cells, 9 macros), 7,012
-flip-flops and 0.692 mm2 of cell area. The starting utilization rises to
-52.9%, so the outline holds.
+third write port of the queue, the seventh raises ``pix_ready`` one cycle
+after a line close instead of in it, and the eighth lowers it in the cycle
+in which a map write restarts the threshold prefetch, which no longer
+happens while the first beat of a line waits in S0. With these, every beat
+outside the four cases of section 6 has its labels written within seven
+cycles. The ninth change clears the counter snapshots only once the
+``pclk`` side has seen a ``clk`` reset. Synthesis of commit f1141a2, which
+holds all but the eighth (run r17), gives 48,069 instances (48,060 cells,
+9 macros), 7,012 flip-flops and 0.692 mm2 of cell area. The starting
+utilization rises to 52.9%, so the outline holds.
 
 ===========================  ==============================================
 Change                       Reason
@@ -937,6 +943,12 @@ cycle after a line close     latency_line_start: the first beat of a line
                              waited in S1 for the first previous-line word,
                              and with two-union holds in it and the two
                              beats behind it the third beat took eight
+                             cycles
+``pix_ready`` low in the      Bench run back_to_back, map writes around a
+cycle of a prefetch restart  line start: a write applied just before the
+                             first beat restarted the prefetch while
+                             ``pix_ready`` was high, and the second beat,
+                             let in behind the waiting first, took eight
                              cycles
 Counter snapshots cleared    Bench run clk_reset: a COUNTn read at the
 once the ``pclk`` side has   start of a ``clk`` reset returned 0 without
