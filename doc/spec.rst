@@ -28,7 +28,7 @@ Item                           Value
 =============================  ==============================================
 Top module, sign-off level     ``yalu_seg``
 Core clock ``clk``             115 MHz (8.70 ns)
-APB clock ``pclk``             50 MHz (20.0 ns), asynchronous to ``clk``
+APB clock ``pclk``             50 MHz (20.0 ns) at most, asynchronous
 Scan shift                     25 MHz (40.0 ns) on both clocks
 Modes                          ``func`` and ``shift``
 Swath                          2,048 columns, 512 beats of four pixels a line
