@@ -216,8 +216,8 @@ cases. None of the rows changes which components are merged.
        value nearest the estimate. No capacity in the allowed range reaches
        30,000 (Yalu-SEG specification, section 13), so the planned size is
        corrected to 45,000 with a sign-off ceiling of 67,500 (row 11).
-     - Instance count of the synthesis run, 48,069 on the current RTL
-       (run r17).
+     - Instance count of the synthesis run, 47,988 on the current RTL
+       (run r18).
    * - 17
      - Line N-2 is solid, line N-1 has one-pixel teeth at every odd column
        and line N is solid. Every beat of line N has two possible unions

@@ -35,7 +35,7 @@ Swath                          2,048 columns, 512 beats of four pixels a line
 Line period                    576 cycles (512 data, 64 blanking)
 Line rate                      199.7 klines/s
 Label capacity ``LABELS``      128 (128 to 255 allowed, section 13)
-Size                           45,000 instances planned, 48,069
+Size                           45,000 instances planned, 47,988
                                synthesized, nine SRAM macros
 =============================  ==============================================
 
@@ -778,8 +778,8 @@ Netlist                     LABELS  Instances  Note
 ==========================  ======  =========  ==========================
 First synthesis             192     54,816     Planned capacity
 First synthesis             128     46,283     Nearest the estimate
-Current RTL                 128     48,069     7,012 flops, 9 macros,
-                                               cell area 0.692 mm2
+Current RTL                 128     47,988     7,012 flops, 9 macros,
+                                               cell area 0.690 mm2
 Estimate of the block                          30,000
 requirements
 Planned size                                   45,000
@@ -905,10 +905,10 @@ in which a map write restarts the threshold prefetch, which no longer
 happens while the first beat of a line waits in S0. With these, every beat
 outside the four cases of section 6 has its labels written within seven
 cycles. The ninth change clears the counter snapshots only once the
-``pclk`` side has seen a ``clk`` reset. Synthesis of commit f1141a2, which
-holds all but the eighth (run r17), gives 48,069 instances (48,060 cells,
-9 macros), 7,012 flip-flops and 0.692 mm2 of cell area. The starting
-utilization rises to 52.9%, so the outline holds.
+``pclk`` side has seen a ``clk`` reset. Synthesis of commit e907511, which
+holds the four (run r18), gives 47,988 instances (47,979 cells, 9 macros),
+7,012 flip-flops and 0.690 mm2 of cell area. The starting utilization rises
+to 52.9%, so the outline holds.
 
 ===========================  ==============================================
 Change                       Reason
