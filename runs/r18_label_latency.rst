@@ -1,0 +1,79 @@
+.. ============================================================================
+.. r18_label_latency.rst
+.. Label-write latency and snapshot repairs, release 1.4
+.. ============================================================================
+
+==============================================================
+r17 and r18: the label-latency RTL, release 1.4
+==============================================================
+
+1. RTL
+======
+
+Two defects of the RTL were repaired in one change (Yalu-SEG
+specification, section 15). The labeler wrote the labels of some beats of
+legal lines eight or nine cycles after their transfer, because an S4
+entry of three operations held S3 and S2 while the queue had room, and
+because the first beat of a line waited in S1 for the first previous-line
+word while ``pix_ready`` let two more beats in behind it. The counter
+snapshots were cleared by the ``clk`` reset itself, before the ``pclk``
+side refused COUNTn reads. Commit f1141a2 pushes three operations a cycle
+from S4, raises ``pix_ready`` one cycle after a line close and clears the
+snapshots once the ``pclk`` side has seen the reset.
+
+Bench run back_to_back gained the cases ``latency_unions``,
+``latency_line_start`` and ``latency_one_union`` from the defect report,
+and run clk_reset a COUNT1 read at 20 phases of ``rst_n`` against
+``pclk``. Each failed on the RTL before f1141a2 (``label_latency``, and
+COUNT1 returning 0 without ``apb_pslverr`` after a snapshot of 1) and
+passes on it.
+
+2. Run r17
+==========
+
+Run r17 was started with ``make THREADS=12 signoff SIGNOFF_ARGS=--record``
+in a fresh clone of f1141a2 with an empty build folder. It reached
+placement at +0.514 ns, the clock tree at +0.303 ns and global routing at
++0.040 ns with no overflow. While it routed, a probe of the latency limit
+found one more hold: a map write applied in the cycle before the first
+beat of a line reached the port registers restarted the threshold
+prefetch with ``pix_ready`` still high, so the second beat entered behind
+the waiting first one and took eight cycles when both had two possible
+unions. Commit e907511 lowers ``pix_ready`` in the cycle of a restart and
+holds a map write while the first beat waits in S0, and run back_to_back
+sweeps a map write over 40 offsets around a line start (it stops at
+``label_latency`` on the RTL of c565d8b). Run r17 was stopped in the
+antenna rounds of detailed routing, because its RTL was superseded.
+
+3. Run r18
+==========
+
+Run r18 was started the same way in a fresh clone of e907511 with an
+empty build folder, so every stage from synthesis on ran, at twelve
+threads. Synthesis gave 47,988 instances (47,979 cells, 9 macros) and
+7,012 flops, against 45,155 instances before, mainly from the third write
+port of the 16-entry queue.
+
+=======================================  ==========  ==========
+Figure (slow corner)                     r15         r18
+=======================================  ==========  ==========
+Synthesized cell area (mm2)              0.665       0.690
+Setup after placement (ns)               +0.472      +0.525
+Setup after the clock tree (ns)          +0.313      +0.304
+Hold after the clock tree, slow, fast    +0.183      +0.188
+(ns)                                     +0.098      +0.098
+Setup on global routes (ns)              +0.025      +0.055
+Global-route overflow                    0           0
+Setup, routed, extracted (ns)            +0.156      +0.051
+Hold, routed, extracted (ns)             +0.052      +0.021
+ECO cells                                0           0
+=======================================  ==========  ==========
+
+The repair at placement found 309 slew violations at 0.5 ns and inserted
+7,776 buffers. Detailed routing ended with no violation, and the antenna
+rounds found 36, 1 and 0 nets. The ECO stage found setup, hold,
+capacitance and antennas met on extraction in its first round and changed
+nothing. The hand-off read-backs passed, and ``make handoff-fails`` caught
+9 of 9 damaged copies, among them the SDC cut at a command boundary that
+r16's read-back had accepted (the hand-off SDC now ends with a line that
+counts its command lines).

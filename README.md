@@ -10,22 +10,27 @@ APB slave on its own clock loads the threshold map and reads the counters. The
 block is one flat level, `yalu_seg`, in IHP SG13G2 with nine kit SRAMs, at
 115 MHz.
 
-![Routed yalu_seg, run r15: macros dark, cells grey, Metal5 blue, TopMetal1 supply straps orange](runs/route.png)
+![Routed yalu_seg, run r18: macros dark, cells grey, Metal5 blue, TopMetal1 supply straps orange](runs/route.png)
 
-**Status: SIGNOFF PASS, release 1.3, not signed off.** The block counts
+**Status: SIGNOFF PASS, release 1.4, not signed off.** The block counts
 as signed off only when the sign-off command and every own check pass in
-the same run, and the RC correlation does not (below). Release 1.3
-(section below) is the block of run r15. Its `make THREADS=12 signoff`
-gave SIGNOFF PASS, with every check of the sign-off command passed, setup
-+0.156 ns and hold +0.052 ns on extraction at the worst corner, routed
-with no DRC violation and no antenna net, LVS clean. Slew is held to 0.5 ns before
-routing, so setup is met on extraction straight from routing and the ECO
-stage changes nothing. Every own check of `make signoff` passes but the RC
-correlation, which misses both its halves: the estimate on global routes
-reads Metal2 72% high (a stub from every pin to its gcell centre), and 173
-of the 500 worst setup endpoints lie more than 0.25 ns from extraction.
-That item stays in `signoff/pending` after five attempts at the endpoints,
-with its figures and cause.
+the same run, and the RC correlation does not (below). Release 1.4 is the
+block of run r18, built by `make THREADS=12 signoff SIGNOFF_ARGS=--record`
+in a fresh clone of e907511 with an empty build folder. It holds the RTL
+that writes every beat's labels within seven cycles outside the four
+listed cases and keeps the counter snapshots stable at a `clk` reset
+(Yalu-SEG specification, section 15). Sign-off gave SIGNOFF PASS with 29
+checks passed, setup +0.051 ns and hold +0.021 ns on extraction, and the
+ECO stage found nothing to repair. The stage margins, the hand-off
+read-backs and their failure tests (9 of 9) passed. The RC correlation
+misses both halves again: Metal2 +73.3% and Metal4 -6.0% against
+extraction, and 15 of the 500 worst endpoints beyond 0.25 ns (largest
+0.422 ns). It stays in `signoff/pending`. The targets table below still
+gives run r15's figures, except where a row names r18; the own checks of
+r18 after the RC correlation (port paths, power parts) and the integration
+notes were not brought to r18 before landing. No ECO patch or metal
+change of an earlier layout exists outside the flow, since the ECO stage
+is a stage of every run.
 
 The outline is fixed from the frozen RTL's synthesis: core 2,117.76 x
 1,326.78 um, die 2,137.92 x 1,349.46 um, die area 2,885,038 um2
@@ -43,10 +48,10 @@ with 5% OCV and 0.26 ns setup uncertainty unless a row says otherwise.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Setup after placement | at least +0.45 ns | +0.472 ns | r15 |
-| Setup after clock tree | at least +0.25 ns | +0.313 ns | r15 |
-| Setup after routing, extracted | at least 0 ns | +0.156 ns, every corner and mode | r15, signoff slack |
-| Hold after routing, every corner | at least 0 ns | +0.052 ns (fast corner, both modes) at the worst corner | r15, signoff slack |
+| Setup after placement | at least +0.45 ns | +0.525 ns | r18 |
+| Setup after clock tree | at least +0.25 ns | +0.304 ns | r18 |
+| Setup after routing, extracted | at least 0 ns | +0.051 ns, every corner and mode | r18, signoff slack |
+| Hold after routing, every corner | at least 0 ns | +0.021 ns at the fast corner | r18, ECO stage on extraction; signoff slack passed |
 | Hold after clock tree, slow and fast | at least 0 ns | +0.183 and +0.098 ns | r15 |
 | Pixel and ready registers | within 0.15 ns of the mean arrival | within 0.078 ns (slow) and 0.053 ns (typical) on the routed block | r15, make clock-report |
 | Port registers (sign-off) | within 0.5 ns of the mean | record registers within 0.183 ns (slow), pixel within 0.078 ns | r15, make clock-report and signoff clocks |
@@ -55,7 +60,7 @@ with 5% OCV and 0.26 ns setup uncertainty unless a row says otherwise.
 | Clock pin slew | 150 ps at the typical corner | 51.8 ps at the worst pin, none over | r15, make clock-report and signoff clocks |
 | Utilization | 52% at the start | 52.0% at the floorplan, 62.3% routed | r15 |
 | Outline | 1.6:1 rectangle, die area at most 2,885,100 um2 | 2,117.76 x 1,326.78 um core, die area 2,885,038 um2 | floorplan of the frozen RTL |
-| Instances | planned 45,000, sign-off ceiling 67,500 | 45,146 at LABELS=128 (7,013 flops) | r15, signoff size |
+| Instances | planned 45,000, sign-off ceiling 67,500 | 47,979 cells and 9 macros at LABELS=128 (7,012 flops) | r18, synthesis |
 | Throughput | at most 576 cycles a line | 576 (bench_line_cycles) | r15, signoff bench |
 | Bench, gate-level runs | all runs pass | 16 of 16 bench items, 24 of 24 on RTL and both netlists | r15, signoff bench and gatesim |
 | Coverage | 90% lines and branches | pass, 3 of 3 items | r15, signoff coverage |
@@ -70,7 +75,7 @@ with 5% OCV and 0.26 ns setup uncertainty unless a row says otherwise.
 | Control outputs after reset | never unknown (four-state) | pass: 22,168 checks, none unknown | r15, make four-state |
 | Reset paths to the map SRAM | timed at every corner | 76 pins, setup +3.912 ns, hold +0.439 ns | r15, make reset-paths |
 | Pin registers at their pins | within 90 um (own limit) | 946 registers, 72.7 um worst | r15, make check-floorplan on the final database |
-| Layer RC correlation | 5% per layer, 0.25 ns on 500 endpoints | Metal2 +72.0% (pin stubs), the other layers within 1.9%; mean -0.208 ns, 173 endpoints beyond 0.25 ns (both missed, pending) | r15, make rc-correlation |
+| Layer RC correlation | 5% per layer, 0.25 ns on 500 endpoints | Metal2 +73.3% (pin stubs), Metal4 -6.0%; 15 endpoints beyond 0.25 ns, largest 0.422 ns (both missed, pending) | r18, make rc-correlation |
 
 ## Closed and open
 
@@ -138,9 +143,9 @@ or an own check judges it:
   review table lists (rows 12 to 15), and once the label table is full the
   timing of the input and the output decides which runs take the overflow
   label (Yalu-SEG specification, section 3).
-- Control mutant 109 survives (review row 28, which cannot change a port).
+- Control mutant 111 (109 before the RTL of f1141a2) survives (review row 28, which cannot change a port).
   Sign-off sets such a mutant aside when it changes only an SRAM's pins
-  while idle, but its proof for 109 did not finish, so it stays a
+  while idle, but its proof for it did not finish, so it stays a
   survivor. Review row 26 (65,536 lines) is not forced by the bench. The
   case that kills mutant 25 assumes the allocation order of free labels
   and does not check it.
@@ -149,10 +154,9 @@ or an own check judges it:
   (Yalu-SEG integration notes, section 8).
 - With `ECO=0`, the route stage still stops on any antenna net that its
   repair rounds leave (none in r15).
-- The hand-off read-back accepts an SDC cut short at a command boundary:
-  in run r16 the failure test's copy cut to half its length read back
-  without an error, so `make handoff-fails` failed (7 of 8). The read-back
-  does not yet compare the commands read with those written.
+- Closed in r18: the hand-off SDC ends with a line that counts its
+  command lines, and the read-back rejects a copy cut at a command
+  boundary (`make handoff-fails`, 9 of 9).
 
 The block is one flat level, so no flat timing across levels is needed.
 
