@@ -186,9 +186,9 @@ cases. None of the rows changes which components are merged.
      - Bench runs overflow and backpressure, where counter 6 is nonzero.
    * - 14
      - A line ends with ``pix_eol`` at beat 20, right after a line end that
-       closed 40 components. The sweep of that line end takes about
-       128 + 8 x 40 = 448 cycles, and the short line closes only when it
-       ends. The beat accepted right after the short line waits in S0 for
+       closed 40 components. At ``LABELS`` 128 the sweep of that line end
+       takes about 128 + 8 x 40 = 448 cycles, and the short line closes
+       only when it ends. The beat accepted right after the short line waits in S0 for
        the close.
      - Low
      - No change. A short line is a marker error. A line of 512 beats never
@@ -231,9 +231,9 @@ cases. None of the rows changes which components are merged.
      - Bench run comb (solid, teeth, solid), and the workload run for
        ``bench_line_cycles``.
    * - 18
-     - A line end that closes 80 components starts a sweep of about
-       128 + 8 x 80 = 768 cycles, and ``pix_ready`` holds back beat 511 of
-       the next line for about 250 cycles. Counter 6 does not count these
+     - At ``LABELS`` 128, a line end that closes 80 components starts a
+       sweep of about 128 + 8 x 80 = 768 cycles, and ``pix_ready`` holds
+       back beat 511 of the next line for about 250 cycles. Counter 6 does not count these
        cycles, so the counters do not show the hold.
      - Low
      - Changed. The hold is made at the input port, not in a stage, and is
@@ -522,14 +522,18 @@ the pins and gets the old word.
      - The sweep stops at a closed root for eight cycles, because the
        record read returns four cycles after ``rd_gnt``: nine cycles pass
        from judging a closed root to judging the next label, against one
-       for a label that stays. A line end closing 40 components takes
-       about 128 + 8 x 40 = 448 cycles (row 14), one closing 80 about 768
-       (row 18), and the sweep reads a record about every nine cycles
-       (row 21). A line end that closes 60 components emits its last
-       record 552 cycles after the line end, and one that closes one
-       component after 21. At one line every 576 cycles, about 55 closes
-       fit in the next line before beat 511 is held. The committed cases
-       are the same with a close cost of six or seven cycles in the
+       for a label that stays. A line end closing N components takes
+       about ``LABELS`` + 8N + 5 cycles, at ``LABELS`` 128 about 453 for 40
+       (row 14) and 773 for 80 (row 18), and the sweep reads a record about
+       every nine cycles (row 21). At ``LABELS`` 128 a line end that closes
+       60 components emits its last record 552 cycles after the line end,
+       and one that closes one component after 21. Beat 511 of the next
+       line waits for the sweep, so that line takes at least
+       ``LABELS`` + 8N + 12 cycles, and at one line every 576 cycles a line
+       end may close at most (564 - ``LABELS``) / 8 components, rounded
+       down: 54 at ``LABELS`` 128, 40 at 244 and 38 at 255. The
+       inspection-frame limit of the Yalu-SEG specification, section 1, is
+       40 and that bound where it is fewer. The committed cases are the same with a close cost of six or seven cycles in the
        reference model, so no test checks the four-cycle latency.
      - Low
      - No change. Inspection frames close a few components a line, and

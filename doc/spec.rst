@@ -45,17 +45,28 @@ high.
 
 * The line has 512 beats and ``pix_eol`` on beat 511 alone.
 * At most 28 of its beats have two possible unions (section 2).
-* Its line end closes at most 40 components.
+* Its line end closes at most 40 components, and at most
+  (564 - ``LABELS``) / 8, rounded down, where that is fewer (39 at
+  ``LABELS`` 245 to 252, 38 at 253 to 255).
 * In any 16 consecutive beats it makes at most 12 attribute operations
   (section 4), a UNION counting as two.
 
-At full rate a line without foreground takes 518 cycles, and each beat with
-two possible unions holds S0 to S2 for one cycle and costs the input two. A
-line end that closes 40 components adds no cycle to the next line, and one
-that closes 55 adds about 47, because beat 511 waits for the sweep
-(section 6). These figures were measured with the testbench on the RTL of
-commit f1141a2, on lines offered back to back. Dense patterns beyond these limits hold the input
-longer (section 6).
+At full rate a line without foreground takes 518 cycles. A beat with two
+possible unions holds S0 to S2 for one cycle and costs the input up to two
+cycles: two such beats side by side cost three together, so a line with 28
+such beats apart takes 574 cycles and a line with 14 adjacent pairs of them
+560. A line end that closes N components starts a sweep of about
+``LABELS`` + 8N + 5 cycles (section 3), and beat 511 of the next line waits
+for it (section 6), so the next line takes at least ``LABELS`` + 8N + 12
+cycles from its first beat. The close limit above keeps that within 576
+cycles. At ``LABELS`` 128 a line end that closes 40 components adds no cycle
+to a line offered back to back, and one that closes 55 adds 62. At
+``LABELS`` 255 a line end that closes 40 components makes the next line take
+587 cycles, so at one line every 576 cycles the input falls behind by about
+11 cycles a line. These figures were measured with the testbench on the RTL
+of commit e907511 (run m1 of the run records, inspection frames at several
+label capacities). Dense patterns beyond these limits hold the input longer
+(section 6).
 
 2. Units and pipeline
 =====================
@@ -800,7 +811,10 @@ ceiling of 67,500 that synthesis also enforces.
 The sustained throughput is measured by the workload run of the testbench as
 ``bench_line_cycles``, the mean interval between the first beats of
 consecutive lines when a line is offered every 576 cycles. It must not
-exceed 576, and the workload run gives 576.
+exceed 576, and the workload run gives 576. The workload run and the
+committed cases run at ``LABELS`` 128 only. A larger capacity lengthens the
+line-end sweep by one cycle a label, so above ``LABELS`` 244 the close limit
+of inspection frames falls below 40 components (section 1).
 
 14. Verification
 ================

@@ -63,3 +63,4 @@ The records below give the cause and the fix of each decision.
 * r15_slew_limit.rst: slew held to 0.5 ns before routing and legalization beside fixed pin registers, setup met on extraction without the ECO's repair, release 1.3 at SIGNOFF PASS, the RC correlation's endpoint offset moved from +0.122 to -0.208 ns
 * r16_layer_table.rst: the layer table per micron of the estimate's own length (branch layer-table), layer half met, endpoints read 0.29 ns fast, the ECO repaired -0.469 ns, SIGNOFF PASS, not released
 * r18_label_latency.rst: the label-latency and snapshot RTL, run r17 stopped when a probe found the prefetch restart hold, run r18 from an empty build, release 1.4 at SIGNOFF PASS
+* m1_inspection_frames.rst: measurement m1, line periods of inspection frames at ``LABELS`` 128 to 255 with the testbench (script in frames/), the close limit (564 - ``LABELS``) / 8 and the cost of adjacent beats with two possible unions
