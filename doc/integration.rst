@@ -16,21 +16,18 @@ IHP SG13G2 with nine SRAM macros of the PDK. It runs its core on ``clk`` at
 asynchronous. The ports, registers and ordering rules are given in the
 Yalu-SEG interface, and the design in the Yalu-SEG specification.
 
-The figures of these notes come from run r15, the build of release 1.3
-(commit 174309d, with the RC correlation of section 9 from commit 892c0a6,
-which changes only the block's own checks), and from its sign-off run.
-Sign-off of run r15 gave SIGNOFF PASS, with all 29 checks passed and none
-open. The block is not signed off, because the block's own RC correlation
-check misses both its halves. Both halves of the RC correlation, the density
-check, the label write limit and the overflow label stay open, and are
-listed in section 9. The tables of the outline, the signal pins, the supply
-straps and pins, the clock insertion delay and the scan chains were written
-by ``flow/reports/integration_tables.tcl`` from the final database of run
-r15 (sha256 d431c1f9...d4b0), and the worst port paths and the power by
-part by ``flow/reports/port_paths.py`` and ``flow/reports/power_parts.py``
-from its sign-off folder. They are pasted here unchanged and are written
-again for a later run with the following commands, from the repository
-root:
+The figures of these notes come from run r18, the build of release 1.4
+(commit e907511), and from its sign-off run. Sign-off of run r18 gave
+SIGNOFF PASS, with all 29 checks passed and none open. The block is not
+signed off, because the block's own RC correlation check misses both its
+halves. The open items are listed in section 9. The tables of the outline,
+the signal pins, the supply straps and pins, the clock insertion delay and
+the scan chains were written by ``flow/reports/integration_tables.tcl`` from
+the final database of run r18 (sha256 4e29620b...2980c2), and the worst port
+paths and the power by part by ``flow/reports/port_paths.py`` and
+``flow/reports/power_parts.py`` from its sign-off folder. They are pasted
+here unchanged and are written again for a later run with the following
+commands, from the repository root:
 
 ::
 
@@ -42,10 +39,10 @@ abstract view.
 
 The hand-off views are written by ``make handoff`` and read back once each
 by the tool that will use them. They are listed below with the read-back
-result of run r15.
+result of run r18.
 
 ======================  =============================================  =========
-View                    File under ``build/yalu_seg/handoff``          Run r15
+View                    File under ``build/yalu_seg/handoff``          Run r18
 ======================  =============================================  =========
 Layout                  ``yalu_seg.gds``                               Read back
 Abstract                ``yalu_seg.lef``                               Read back
@@ -59,7 +56,7 @@ Timing models           ``yalu_seg_CORNER.lib``, three corners         Read back
 2. Outline and pins
 ===================
 
-The outline of run r15 is listed below, in um from the die origin.
+The outline of run r18 is listed below, in um from the die origin.
 
 =============  ====================================
 Item           Value
@@ -77,7 +74,7 @@ openings at the signal pins on Metal2 and Metal3, and TopMetal1 everywhere
 except at the supply pins. The chip therefore routes over the block on
 TopMetal2 only.
 
-Every signal pin lies on a die edge. The 206 signal pins of run r15 are
+Every signal pin lies on a die edge. The 206 signal pins of run r18 are
 listed below by edge and layer, in the order of increasing coordinate along
 each edge. A bus range runs from the first pin to the last (``pix_data[0:31]``
 starts with bit 0 at the lowest y), and the coordinates are pin centres in
@@ -144,7 +141,7 @@ south  Metal2  apb_prdata[10:19]  10    (529.44, 0.36)     (551.04, 0.36)     2.
 
 The block has one supply, VDD at 1.2 V nominal, and VSS. The SRAM array
 supply (``VDDARRAY!``) is tied to VDD inside the block. The supply rails and
-straps of run r15 are listed below from the special wires of the grid,
+straps of run r18 are listed below from the special wires of the grid,
 without the fill patches under the stacked vias. Lines counts the distinct
 centrelines, the pitch is the most frequent distance between neighbouring
 centrelines of one net, and the offset is the first centreline from the die
@@ -162,7 +159,7 @@ VSS  TopMetal1  strap  vertical    3.20        28     75.60       28.98        1
 ===  =========  =====  ==========  ==========  =====  ==========  ===========  ============
 
 The TopMetal1 straps are the supply pins of the block. The supply pins of
-run r15 are listed below.
+run r18 are listed below.
 
 ===  =========  ======  ==============
 Net  Layer      Shapes  Shape (um)
@@ -179,46 +176,46 @@ The static IR-drop limit of the block is 3% of the supply on each rail
 (36 mV at 1.2 V), counted from its TopMetal1 pins to the cell and SRAM pins.
 The drop of the chip's grid up to those pins adds to it, so the chip must
 hold its own grid within the chip's limit less the block's 3%. The figures of
-run r15 are listed below. They are estimates, because the instance power
+run r18 are listed below. They are estimates, because the instance power
 comes from the typical corner alone.
 
 ======  ============  ===================  ===============================
-Rail    Limit         Drop, run r15        Worst point (um)
+Rail    Limit         Drop, run r18        Worst point (um)
 ======  ============  ===================  ===============================
-VDD     3% (36 mV)    1.29 mV (0.107%)     ``FILLER_136_0``
-                                           (12.00, 529.20)
-VSS     3% (36 mV)    0.783 mV (0.065%)    ``FILLER_133_624``
-                                           (311.52, 517.86)
+VDD     3% (36 mV)    0.944 mV (0.079%)    ``clock_record_delay35327``
+                                           (17.24, 528.75)
+VSS     3% (36 mV)    0.858 mV (0.072%)    ``delaybuf_31_clk``
+                                           (306.00, 397.29)
 ======  ============  ===================  ===============================
 
 Sign-off gives the node voltages to 1 uV. At that resolution the worst VDD
-figure is shared by three more cell pins within 6 um of its point, and the
-worst VSS figure by five more within 11 um.
+figure is shared by three more pins within 6 um of its point, and the
+worst VSS figure by ten more within 17 um.
 
-The power of run r15 is listed below by part, from sign-off's power of
+The power of run r18 is listed below by part, from sign-off's power of
 each instance in the testbench's workload run at 115 MHz with the typical
 corner (1.20 V, 25 C) and the typical SRAM views. It was written by
 ``make power-parts``, whose parts sum to sign-off's total. The figures are
 estimates. The activity comes from a simulation without cell delays, so
-glitch power is left out. The mean supply current is about 31.3 mA. The
+glitch power is left out. The mean supply current is about 29.9 mA. The
 clock network counts the tree buffers and the clock gates, and the
 registers count their own clock pins.
 
 ===================  ==========
 Part                 Power (mW)
 ===================  ==========
-Clock network        15.60
-Registers            14.70
-Combinational logic  0.82
+Clock network        14.04
+Registers            14.67
+Combinational logic  0.79
 SRAM macros          6.43
-Total                37.54
+Total                35.93
 Of which leakage     0.015
 ===================  ==========
 
 4. Clocks
 =========
 
-The clock insertion delay of run r15 is listed below, from the clock pin to
+The clock insertion delay of run r18 is listed below, from the clock pin to
 the register clock pins with sign-off's extracted parasitics of each corner.
 Each arrival is taken midway between the early and the late edge, so that
 the 5% derates cancel. The SRAM clock pins hang on their own branch of the
@@ -229,21 +226,21 @@ of about 0.5 ns at the slow corner.
 =====  ======================  =========  ========  =========  ========  =====  ==============  ==============
 Clock  Corner                  Registers  Min (ns)  Mean (ns)  Max (ns)  SRAMs  SRAM mean (ns)  SRAM lead (ns)
 =====  ======================  =========  ========  =========  ========  =====  ==============  ==============
-clk    slow (1.08 V, 125 C)    6730       2.004     2.190      2.459     13     1.702           0.488
-clk    typical (1.20 V, 25 C)  6730       1.262     1.376      1.534     13     1.053           0.323
-clk    fast (1.32 V, -40 C)    6730       0.843     0.916      1.016     13     0.693           0.223
-pclk   slow (1.08 V, 125 C)    283        1.195     1.330      1.523     0      -               -
-pclk   typical (1.20 V, 25 C)  283        0.753     0.848      0.968     0      -               -
-pclk   fast (1.32 V, -40 C)    283        0.493     0.565      0.640     0      -               -
+clk    slow (1.08 V, 125 C)    6729       2.062     2.279      2.507     13     1.674           0.605
+clk    typical (1.20 V, 25 C)  6729       1.308     1.432      1.589     13     1.035           0.397
+clk    fast (1.32 V, -40 C)    6729       0.867     0.956      1.074     13     0.682           0.274
+pclk   slow (1.08 V, 125 C)    283        1.002     1.134      1.207     0      -               -
+pclk   typical (1.20 V, 25 C)  283        0.635     0.719      0.770     0      -               -
+pclk   fast (1.32 V, -40 C)    283        0.418     0.474      0.510     0      -               -
 =====  ======================  =========  ========  =========  ========  =====  ==============  ==============
 
 The port budgets of section 5 are counted from the mean arrival at the
 registers, not from the clock pin. The chip's tree must therefore deliver
 the clock edge to the block's ``clk`` and ``pclk`` pins earlier than to its
-own registers by the mean insertion delay of the corner. In run r15 the 36
-pixel port registers stay within 0.078 ns of the ``clk`` mean at the slow
-corner (0.053 ns typical), and the 69 record registers within 0.183 ns
-(0.131 ns typical). The record port logic has a branch of its own from the
+own registers by the mean insertion delay of the corner. In run r18 the 36
+pixel port registers stay within 0.011 ns of the ``clk`` mean at the slow
+corner (0.015 ns typical), and the 69 record registers within 0.162 ns
+(0.122 ns typical). The record port logic has a branch of its own from the
 clock pin, delayed to the register mean (Yalu-SEG specification, section
 10). The slacks of the port paths below include these offsets.
 
@@ -299,7 +296,7 @@ shift  ``rst_n``, ``presetn``          At most 40.0 ns from the pin, no hold che
 shift  ``scan_en``, ``scan_mode``      Held at 1
 =====  ==============================  =============================================
 
-The worst port paths of run r15 at sign-off are listed below, from the
+The worst port paths of run r18 at sign-off are listed below, from the
 endpoint slacks of every corner, as written by ``make port-paths``. Every
 port path is met. Where another path of the same check is the worst at
 some corner, it has a row of its own, with a dash at the corners where it
@@ -311,18 +308,17 @@ endpoint whose worst path starts at a register is not listed.
 Check                 Worst port path                                           Slow     Typical  Fast
                                                                                 (ns)     (ns)     (ns)
 ====================  ========================================================  =======  =======  =======
-func output setup     ``pix_ready``                                             +1.961   +2.298   +2.468
-func output hold      ``apb_pslverr``                                           +0.452   +0.245   +0.142
-func input setup      ``rec_tready`` to the gate of ``u_rec_fifo.u_hold_gate``  +0.600   -        -
-func input setup      ``pix_data[17]`` to ``u_pix_in.port_data[17]``            -        +1.880   +2.200
-func input hold       ``apb_paddr[2]`` to ``u_cdc.cmd_kind[1]``                 +0.597   +0.336   +0.189
-func input recovery   ``presetn`` to ``u_pclk_reset.second_stage``              +20.549  +20.255  +20.091
-shift output setup    ``scan_out[6]``                                           +28.060  +28.695  +29.049
-shift output hold     ``apb_pslverr``                                           +0.452   +0.245   +0.142
-shift input setup     ``apb_paddr[10]`` to the gate of ``u_apb.u_rdata_gate``   +23.369  +25.913  +27.361
-shift input hold      ``scan_in[3]`` to ``u_emit.record[22]``                   +0.331   +0.175   +0.086
-shift input recovery  ``presetn`` to ``u_cdc.request``                          +37.535  +38.445  -
-shift input recovery  ``presetn`` to ``u_apb.rdata[55]``                        -        -        +38.950
+func output setup     ``pix_ready``                                             +2.132   +2.397   +2.533
+func output hold      ``apb_pslverr``                                           +0.430   +0.247   +0.157
+func input setup      ``rec_tready`` to the gate of ``u_rec_fifo.u_hold_gate``  +0.836   -        -
+func input setup      ``pix_data[15]`` to ``u_pix_in.port_data[15]``            -        +1.915   +2.215
+func input hold       ``apb_paddr[2]`` to ``u_cdc.cmd_kind[1]``                 +0.491   +0.273   +0.150
+func input recovery   ``presetn`` to ``u_pclk_reset.second_stage``              +20.389  +20.162  +20.035
+shift output setup    ``scan_out[6]``                                           +27.856  +28.560  +28.961
+shift output hold     ``apb_pslverr``                                           +0.430   +0.247   +0.157
+shift input setup     ``apb_paddr[10]`` to the gate of ``u_apb.u_rdata_gate``   +23.401  +25.969  +27.410
+shift input hold      ``apb_paddr[2]`` to ``u_cdc.cmd_kind[1]``                 +0.491   +0.273   +0.150
+shift input recovery  ``presetn`` to ``u_apb.rdata[31]``                        +36.906  +38.064  +38.719
 ====================  ========================================================  =======  =======  =======
 
 6. Resets and test mode
@@ -376,24 +372,24 @@ Capture is not a mode of the constraints, so sign-off does not time it.
 
 The eight chains do not mix clocks and do not end on the first stage of a
 synchronizer (Yalu-SEG specification, section 9). Each tail leaves through an
-AND gate with ``scan_en``, so ``scan_out`` is low outside shift. The 7,013
-scan flops of run r15 stand on the chains listed below. The length is the sum
+AND gate with ``scan_en``, so ``scan_out`` is low outside shift. The 7,012
+scan flops of run r18 stand on the chains listed below. The length is the sum
 of the distances between neighbouring flops in x and y.
 
 =====  =====  =====  ==========  ===========  ===========
 Chain  Clock  Flops  Scan input  Scan output  Length (um)
 =====  =====  =====  ==========  ===========  ===========
-0      clk    961    scan_in[0]  scan_out[0]  26225
-1      clk    964    scan_in[1]  scan_out[1]  28839
-2      clk    961    scan_in[2]  scan_out[2]  30110
-3      clk    961    scan_in[3]  scan_out[3]  32373
-4      clk    961    scan_in[4]  scan_out[4]  33145
-5      clk    961    scan_in[5]  scan_out[5]  34773
-6      clk    961    scan_in[6]  scan_out[6]  31125
-7      pclk   283    scan_in[7]  scan_out[7]  12693
+0      clk    960    scan_in[0]  scan_out[0]  27077
+1      clk    963    scan_in[1]  scan_out[1]  27266
+2      clk    962    scan_in[2]  scan_out[2]  30990
+3      clk    961    scan_in[3]  scan_out[3]  33436
+4      clk    961    scan_in[4]  scan_out[4]  32333
+5      clk    961    scan_in[5]  scan_out[5]  34890
+6      clk    961    scan_in[6]  scan_out[6]  32190
+7      pclk   283    scan_in[7]  scan_out[7]  13699
 =====  =====  =====  ==========  ===========  ===========
 
-A load of the longest chain takes 964 shift cycles, or 38.6 us at 40 ns.
+A load of the longest chain takes 963 shift cycles, or 38.5 us at 40 ns.
 
 8. Timing model
 ===============
@@ -412,10 +408,8 @@ typical    ``typ_1p20V_25C``             ``typ_1p20V_25C``            nominal
 fast       ``fast_1p32V_m40C``           ``fast_1p32V_m55C``          0.88 x nominal
 =========  ============================  ===========================  ================
 
-In run r15 the fast SPEF carries 0.88 times the nominal capacitance. The
-0.79 of run r08 came from a flow fault, in which the finish stage passed
-``adjust_rc`` the ratio to the slow corner (0.88 / 1.12), and that fault is
-fixed.
+In run r18 the slow, typical and fast SPEF carry 758.88, 677.57 and
+596.26 pF of capacitance in all, 1.12 and 0.88 times the typical.
 
 The SRAMs have views of their own at every corner, so no timing figure
 rests on a typical-only SRAM model. The fast SRAM view is characterized at
@@ -449,21 +443,21 @@ The clock insertion delay is folded into the arcs of the model, so the
 latencies of section 4 must not be added to the model's clock pins again.
 
 Each model is checked against the flat block of its corner at every port
-with the func constraints. The largest differences of run r15 are listed
+with the func constraints. The largest differences of run r18 are listed
 below as model slack less flat slack, so a positive figure means that the
 model reads the port better than the flat block.
 
 =========  ==========================  ===========================  ========================
 Corner     Setup, clocked ports (ns)   Setup, bounded ports (ns)    Hold (ns)
 =========  ==========================  ===========================  ========================
-slow       +0.250 (``apb_paddr[7]``)   +1.471 (``rst_n``)           +0.234 (``rec_tready``)
-typical    +0.160 (``apb_paddr[11]``)  +0.856 (``rst_n``)           +0.137 (``rec_tready``)
-fast       +0.107 (``apb_paddr[11]``)  +0.509 (``rst_n``)           +0.082 (``rec_tready``)
+slow       +0.239 (``apb_paddr[10]``)  +1.686 (``rst_n``)           +0.231 (``rec_tready``)
+typical    +0.146 (``apb_paddr[10]``)  +0.964 (``rst_n``)           +0.133 (``rec_tready``)
+fast       +0.096 (``apb_paddr[10]``)  +0.568 (``rst_n``)           +0.079 (``rec_tready``)
 =========  ==========================  ===========================  ========================
 
 The model is optimistic at every timed input, for setup and hold, and on
-output setup. It is pessimistic only on output hold, by up to 0.105 ns at
-the slow corner (``rec_tdata[27]``). The bounded ports (``rst_n``,
+output setup. It is pessimistic only on output hold, by up to 0.093 ns at
+the slow corner (``rec_tdata[2]``). The bounded ports (``rst_n``,
 ``presetn`` and ``scan_in[7:0]``) carry no hold check in either view. Port
 paths with less slack than the differences above must therefore be timed
 flat, from ``yalu_seg.v``, the SPEF of the corner and the func
@@ -472,30 +466,31 @@ constraints.
 9. Open items
 =============
 
-Run r15 meets setup with +0.156 ns on extraction of the routed block, so
-the ECO stage has nothing to repair. Its worst register clock pin has a
-slew of 51.8 ps at the typical corner, with none over 150 ps.
+Run r18 meets setup with +0.051 ns and hold with +0.021 ns on extraction
+of the routed block, so the ECO stage has nothing to repair. Its worst
+register clock pin has a slew of 53.8 ps at the typical corner, with none
+over 150 ps.
 
-The RC correlation is missed in both halves. Since commit 3dbb25a each
-layer is judged on the lengths that the estimate on global routes itself
-uses, including the stub from each pin to its gcell centre. On those
-lengths Metal2 reads about 72% above extraction, as it does on the block of
-run r14 (212.42 pF against 123.48 pF).
+The RC correlation is missed in both halves. Each layer is judged on the
+lengths that the estimate on global routes itself uses, including the stub
+from each pin to its gcell centre (3.72 um a cell pin in run r18). On those
+lengths Metal2 reads 73.3% above extraction.
 
-The items still open in run r15 are listed below with their effect on
+The items still open in run r18 are listed below with their effect on
 integration. They come from the block's pending list (``signoff/pending``),
 the notes of the sign-off run and the open items of the Yalu-SEG README.
 
 ==========================  ========================================  ==================================
-Item                        Run r15                                   Effect on integration
+Item                        Run r18                                   Effect on integration
 ==========================  ========================================  ==================================
-RC correlation, layers      Metal2 estimated at 214.37 pF against     None outside the block, because
-                            124.67 pF extracted, the other layers     sign-off times the block from its
-                            within 1.9%                               own extraction
-RC correlation, endpoints   173 of the 500 worst setup endpoints      None outside the block, because
+RC correlation, layers      Metal2 estimated at 224.37 pF against     None outside the block, because
+                            129.47 pF extracted (+73.3%), Metal4 at   sign-off times the block from its
+                            131.75 pF against 140.20 pF (-6.0%), the  own extraction
+                            other layers within 2.5%
+RC correlation, endpoints   15 of the 500 worst setup endpoints       None outside the block, because
                             before the ECO differ from extraction     sign-off times the block from its
-                            by more than 0.25 ns (mean -0.208 ns,     own extraction
-                            largest 0.399 ns)
+                            by more than 0.25 ns (mean -0.120 ns,     own extraction
+                            largest 0.422 ns)
 Density                     Not checked by the sign-off DRC, which    The chip's DRC with fill must
                             also takes the SRAMs as black boxes       cover the block
 Label write limit           Not held in four cases of the Yalu-SEG    Functional, seen at the ports only
