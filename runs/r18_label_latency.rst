@@ -77,3 +77,62 @@ nothing. The hand-off read-backs passed, and ``make handoff-fails`` caught
 9 of 9 damaged copies, among them the SDC cut at a command boundary that
 r16's read-back had accepted (the hand-off SDC now ends with a line that
 counts its command lines).
+
+4. Rebuild, own checks and recorded figures
+===========================================
+
+The build folder of run r18 did not survive a change of machine. The run
+was repeated with the same command, ``make THREADS=12 signoff``, in a
+fresh clone of e907511 with an empty build folder, but without
+``SIGNOFF_ARGS=--record``. Every stage figure came out the same as in the
+table above (placement +0.525 ns, clock tree +0.304 ns with hold +0.188 and
++0.098 ns, global routes +0.055 ns, extracted +0.051 ns and +0.021 ns, ECO
+with nothing to repair), and so did the RC correlation (Metal2 +73.3%,
+Metal4 -6.0%, 15 endpoints beyond 0.25 ns, largest 0.422 ns). The final
+database has sha256 4e29620b...2980c2. The figures of the README and of the
+integration notes are read from this rebuild.
+
+Sign-off without ``--record`` passed all 29 checks and failed the record
+check: ``runs/signoff.csv`` still held the figures of run r15, because the
+file that r18's ``--record`` wrote in its clone had not been committed
+(synthesized cells 47,979 against 45,146, cell area 981,788 against
+954,532 um2, power 35.93 against 37.54 mW, wire length 3.92 against
+3.73 m, excepted endpoints 9,352 against 9,332). A sign-off run with
+``--record`` on the rebuilt database (``signoff run signoff/yalu_seg.toml
+-j 12 --record --out build/signoff_record``) gave SIGNOFF PASS with 29
+checks passed (runs/excerpts/r18_signoff_record.txt) and wrote the file
+again, and it is committed with this record.
+
+The own checks that ``make signoff`` runs after the command were read on
+the rebuild:
+
+=====================  ======================================================
+Check                  Result
+=====================  ======================================================
+Stage margins          met: +0.525, +0.304 and +0.051 ns
+Hand-off read-backs    12 of 12 files read back; ``make handoff-fails`` 9
+                       of 9
+Scan shift             7,012 flops on 8 chains, 2,921 cycles, 0 errors;
+                       3 of 3 broken copies caught
+Four-state             22,165 checks, none unknown; the copy with a missing
+                       reset caught
+Clock report, slow     ``clk`` skew 0.444 ns, mean 2.279 ns over 6,729
+                       registers, SRAM lead 0.605 ns; pixel registers within
+                       0.011 ns; failure tests 3 of 3
+Clock report, typical  worst clock pin 53.8 ps, none over 150 ps; SRAM lead
+                       0.397 ns; pixel registers within 0.015 ns; failure
+                       tests 3 of 3
+Reset paths            76 pins; setup +1.506 ns (slow), hold +0.516 ns
+                       (fast); failure tests 2 of 2
+Check-floorplan        42 of 42 on the final database; 946 pin registers,
+                       worst 72.7 um from the pin
+RC correlation         missed (above); failure tests 2 of 2
+Port paths             every port path met; failure tests 10 of 10
+Power parts            parts sum to 35.931 mW, sign-off's total; failure
+                       tests 17 of 17
+=====================  ======================================================
+
+``make integration-tables INTEGRATION_RUN=r18`` wrote the tables of the
+integration notes from the same database. The twelve bench runs took
+25.5 s of simulation wall time together (Verilator's own count), within
+the 40 s that sign-off's guide gives for all runs together.

@@ -16,21 +16,18 @@ block is one flat level, `yalu_seg`, in IHP SG13G2 with nine kit SRAMs, at
 as signed off only when the sign-off command and every own check pass in
 the same run, and the RC correlation does not (below). Release 1.4 is the
 block of run r18, built by `make THREADS=12 signoff SIGNOFF_ARGS=--record`
-in a fresh clone of e907511 with an empty build folder. It holds the RTL
-that writes every beat's labels within seven cycles outside the four
-listed cases and keeps the counter snapshots stable at a `clk` reset
-(Yalu-SEG specification, section 15). Sign-off gave SIGNOFF PASS with 29
-checks passed, setup +0.051 ns and hold +0.021 ns on extraction, and the
-ECO stage found nothing to repair. The stage margins, the hand-off
-read-backs and their failure tests (9 of 9) passed. The RC correlation
-misses both halves again: Metal2 +73.3% and Metal4 -6.0% against
-extraction, and 15 of the 500 worst endpoints beyond 0.25 ns (largest
-0.422 ns). It stays in `signoff/pending`. The targets table below still
-gives run r15's figures, except where a row names r18; the own checks of
-r18 after the RC correlation (port paths, power parts) and the integration
-notes were not brought to r18 before landing. No ECO patch or metal
-change of an earlier layout exists outside the flow, since the ECO stage
-is a stage of every run.
+in a fresh clone of e907511 with an empty build folder. It writes every
+beat's labels within seven cycles outside the four listed cases and keeps
+the counter snapshots stable at a `clk` reset (Yalu-SEG specification,
+section 15). Sign-off gave SIGNOFF PASS with 29 checks passed, setup
++0.051 ns and hold +0.021 ns on extraction, and the ECO stage found
+nothing to repair. The stage margins, the hand-off read-backs and their
+failure tests (9 of 9), and every own check but the RC correlation
+passed. The RC correlation misses both halves: Metal2 +73.3% and Metal4
+-6.0% against extraction, and 15 of the 500 worst endpoints beyond
+0.25 ns (largest 0.422 ns). It stays in `signoff/pending`. No ECO patch or
+metal change exists outside the flow, since the ECO stage is a stage of
+every run.
 
 The outline is fixed from the frozen RTL's synthesis: core 2,117.76 x
 1,326.78 um, die 2,137.92 x 1,349.46 um, die area 2,885,038 um2
@@ -41,170 +38,138 @@ The outline is fixed from the frozen RTL's synthesis: core 2,117.76 x
 ## Targets and results
 
 The specification's targets are compared below with the measured figures of
-run r15 (built at twelve threads in a checkout of commit 174309d, on a
-copy of r14's build, whose synthesis it reused because its inputs had not
-changed; see the run record). Slacks are at the slow corner (1.08 V, 125 C)
-with 5% OCV and 0.26 ns setup uncertainty unless a row says otherwise.
+run r18 and its sign-off run (the figures in `runs/signoff.csv`). Slacks
+are at the slow corner (1.08 V, 125 C) with 5% OCV and 0.26 ns setup
+uncertainty unless a row says otherwise.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Setup after placement | at least +0.45 ns | +0.525 ns | r18 |
-| Setup after clock tree | at least +0.25 ns | +0.304 ns | r18 |
+| Setup after placement | at least +0.45 ns | +0.525 ns | r18, stage margin |
+| Setup after clock tree | at least +0.25 ns | +0.304 ns | r18, stage margin |
 | Setup after routing, extracted | at least 0 ns | +0.051 ns, every corner and mode | r18, signoff slack |
-| Hold after routing, every corner | at least 0 ns | +0.021 ns at the fast corner | r18, ECO stage on extraction; signoff slack passed |
-| Hold after clock tree, slow and fast | at least 0 ns | +0.183 and +0.098 ns | r15 |
-| Pixel and ready registers | within 0.15 ns of the mean arrival | within 0.078 ns (slow) and 0.053 ns (typical) on the routed block | r15, make clock-report |
-| Port registers (sign-off) | within 0.5 ns of the mean | record registers within 0.183 ns (slow), pixel within 0.078 ns | r15, make clock-report and signoff clocks |
-| SRAM clock branch | about 0.5 ns early | 0.488 ns early (slow), 0.323 ns (typical) | r15, make clock-report |
-| Clock skew and insertion, clk | none | skew 0.455 ns, mean insertion 2.190 ns over 6,730 registers (slow) | r15, make clock-report |
-| Clock pin slew | 150 ps at the typical corner | 51.8 ps at the worst pin, none over | r15, make clock-report and signoff clocks |
-| Utilization | 52% at the start | 52.0% at the floorplan, 62.3% routed | r15 |
-| Outline | 1.6:1 rectangle, die area at most 2,885,100 um2 | 2,117.76 x 1,326.78 um core, die area 2,885,038 um2 | floorplan of the frozen RTL |
+| Hold after routing, every corner | at least 0 ns | +0.021 ns at the fast corner, both modes | r18, signoff slack |
+| Hold after clock tree, slow and fast | at least 0 ns | +0.188 and +0.098 ns | r18, clock-tree stage |
+| Pixel and ready registers | within 0.15 ns of the mean arrival | within 0.011 ns (slow) and 0.015 ns (typical) on the routed block | r18, make clock-report |
+| Port registers (sign-off) | within 0.5 ns of the mean (`clk`), 0.6 ns (`pclk`) | `clk` port registers within 0.162 ns (slow, func; 0.173 ns in shift), `pclk` within 0.132 ns | r18, signoff clocks |
+| SRAM clock branch | about 0.5 ns early | 0.605 ns early (slow), 0.397 ns (typical) | r18, make clock-report |
+| Clock skew and insertion, clk | none | skew 0.444 ns, mean insertion 2.279 ns over 6,729 registers (slow) | r18, make clock-report |
+| Clock pin slew | 150 ps at the typical corner | 53.8 ps at the worst pin, none over | r18, make clock-report and signoff clocks |
+| Utilization | 52% at the start | 52.9% at the floorplan, 63.3% routed | r18, make check-floorplan and make clock-report |
 | Instances | planned 45,000, sign-off ceiling 67,500 | 47,979 cells and 9 macros at LABELS=128 (7,012 flops) | r18, synthesis |
-| Throughput | at most 576 cycles a line | 576 (bench_line_cycles) | r15, signoff bench |
-| Bench, gate-level runs | all runs pass | 16 of 16 bench items, 24 of 24 on RTL and both netlists | r15, signoff bench and gatesim |
-| Coverage | 90% lines and branches | pass, 3 of 3 items | r15, signoff coverage |
-| Mutants | 26 of 30, 14 of 20 | 30 of 30, control 19 of 20 (survivor 109, below) | r15, signoff mutants |
-| Equivalence, RTL match, crossings | pass | pass | r15, signoff |
-| Slew, capacitance, fanout, port buffers | Liberty limits, a buffer at every port | pass, 19 of 19 items | r15, signoff electrical |
-| Static IR drop | 3% per rail | 0.11% on VDD, 0.07% on VSS | r15, signoff ir |
-| LVS | no error | pass (the kit's SRAMs as black boxes) | r15, signoff lvs |
-| DRC | no violation | pass | r15, signoff drc |
-| Power, workload | none | 37.5 mW (typical corner, an estimate) | r15, signoff power |
-| Scan shift, every chain | pattern through all 8 chains | pass, 7,013 flops on 8 chains | r15, make scan-sim |
-| Control outputs after reset | never unknown (four-state) | pass: 22,168 checks, none unknown | r15, make four-state |
-| Reset paths to the map SRAM | timed at every corner | 76 pins, setup +3.912 ns, hold +0.439 ns | r15, make reset-paths |
-| Pin registers at their pins | within 90 um (own limit) | 946 registers, 72.7 um worst | r15, make check-floorplan on the final database |
+| Throughput | at most 576 cycles a line | 576 (bench_line_cycles); inspection-frame limits at LABELS 128 to 255 in measurement m1 | r18, signoff bench; m1 |
+| Bench, gate-level runs | all runs pass | 16 of 16 bench items, 24 of 24 on the synthesized and final netlists | r18, signoff bench and gatesim |
+| Coverage | 90% lines and branches | 99.2% lines, 98.9% branches | r18, signoff coverage |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, control 19 of 20 (survivor 111, below) | r18, signoff mutants |
+| Equivalence, RTL match, crossings | pass | pass: 7,012 registers proved against synthesis, 600 crossings in listed schemes | r18, signoff equiv, rtl and crossings |
+| Slew, capacitance, fanout, port buffers | Liberty limits, a buffer at every port | pass, 19 of 19 items | r18, signoff electrical |
+| Static IR drop | 3% per rail | 0.079% on VDD, 0.072% on VSS (typical power, an estimate) | r18, signoff ir |
+| LVS | no error | pass (the kit's SRAMs as black boxes) | r18, signoff lvs |
+| DRC | no violation | pass, 862 rules (density not checked, the kit's SRAMs as black boxes) | r18, signoff drc |
+| Power, workload | none | 35.9 mW (typical corner, an estimate) | r18, signoff power |
+| Scan shift, every chain | pattern through all 8 chains | pass, 7,012 flops on 8 chains; three broken copies caught | r18, make scan-sim |
+| Control outputs after reset | never unknown (four-state) | pass: 22,165 checks, none unknown; a missing reset caught | r18, make four-state |
+| Reset paths to the map SRAM | timed at every corner | 76 pins, setup +1.506 ns (slow), hold +0.516 ns (fast) | r18, make reset-paths |
+| Pin registers at their pins | within 90 um (own limit) | 946 registers, 72.7 um worst | r18, make check-floorplan on the final database |
 | Layer RC correlation | 5% per layer, 0.25 ns on 500 endpoints | Metal2 +73.3% (pin stubs), Metal4 -6.0%; 15 endpoints beyond 0.25 ns, largest 0.422 ns (both missed, pending) | r18, make rc-correlation |
+
+The own checks of `make signoff` after the sign-off command (stage
+margins, scan shift, four-state, clock report at the slow and typical
+corners, reset paths, check-floorplan, RC correlation, port paths and power
+parts) and `make integration-tables` were read on r18's database, rebuilt
+in this form (run record r18, section 4).
 
 ## Closed and open
 
-Closed, each in run r15 unless stated:
+Closed:
 
 - Setup and hold on extraction at every corner and in both modes, met
-  straight from routing (+0.156 ns and +0.052 ns). Slew is held to 0.5 ns
-  at placement, after the tree and on global routes, because on r14's
-  worst paths the stages slower than that carried 0.07 to 0.17 ns of error
-  each against extraction. The ECO stage (on by default) found nothing to
-  repair in its first round. Its setup repair swaps no inputs, estimates
-  the nets that it changes from their global routes and reads the
-  extraction back after each pass (r14 repaired -0.289 ns to +0.064 ns).
+  straight from routing (+0.051 ns and +0.021 ns). Slew is held to 0.5 ns
+  at placement, after the tree and on global routes. The ECO stage (on by
+  default) finds nothing to repair in its first round. Its setup repair
+  swaps no inputs, estimates the nets that it changes from their global
+  routes and reads the extraction back after each pass.
 - Fixed pin registers that a repair sizes up in place: every legalization
-  frees the cells over a fixed cell and fixes them again where they land
-  (12 cells at placement, 2 after the tree and 8 on global routes in r15),
-  so the route stage ends with a clean placement check and, in r15, no
-  antenna net (24, 1, 1 and 0 over its repair rounds), with or without
-  the ECO stage.
-- Clock-pin slew: 51.8 ps at the worst pin at the typical corner, none
+  frees the cells over a fixed cell and fixes them again where they land,
+  so the route stage ends with a clean placement check and no antenna net
+  (36, 1 and 0 over its repair rounds in r18), with or without the ECO
+  stage.
+- Clock-pin slew: 53.8 ps at the worst pin at the typical corner, none
   over 150 ps, from clock gate groups split at gaps wider than 150 um and
-  leaf repeaters at the tree builder's 200 um (since run r13).
+  leaf repeaters at the tree builder's 200 um.
 - Capacitance: repair on global routes keeps a 20% capacitance margin,
   because global routes read the nets across the macro rows short, and the
   ECO stage sizes up any driver that extraction still finds over its limit.
 - Port skew: the record port logic hangs on a clock branch of its own from
   the clock pin, delayed to the register mean (Yalu-SEG specification,
-  section 10), so the record registers lie within 0.183 ns of the mean.
+  section 10), so the record registers lie within 0.162 ns of the mean.
 - `make check-floorplan` traces scan chains through the hold repair's delay
-  cells too, so it judges the final database (42 of 42, all 7,013 flops
+  cells too, so it judges the final database (42 of 42, all 7,012 flops
   traced) and runs there within `make signoff`.
-- Mutant 25 is killed by the case `neighbour_labels` in run `specks`, in
-  which labels that differ in one bit close at different line ends.
-- From release 1.0: the block's own layer RC table (`make layer-rc`), the
-  registered attribute SRAM inputs (design review rows 36 to 40), pin
-  registers at their pins, port buffers, clock-gate copies, trunk leaf
-  buffers, the hand-off views and the integration notes, and the
-  exceptions listed with their endpoint counts and reasons (Yalu-SEG
-  specification, section 11).
+- The hand-off SDC ends with a line that counts its command lines, and the
+  read-back rejects a copy cut at a command boundary (`make
+  handoff-fails`, 9 of 9).
+- The block's own layer RC table (`make layer-rc`), the registered
+  attribute SRAM inputs (design review rows 36 to 40), pin registers at
+  their pins, port buffers, clock-gate copies, trunk leaf buffers, the
+  hand-off views and the integration notes, and the exceptions listed with
+  their endpoint counts and reasons (Yalu-SEG specification, section 11).
 
 Open, each in `signoff/pending` with its figure and cause where sign-off
 or an own check judges it:
 
-- The RC correlation, both halves. The layer half was recorded as met
-  until r14 because the check judged a modelled pin access wire in place
-  of what the estimate uses: judged since r15 on the estimate's own
-  lengths, Metal2 reads +72.0%, since the estimate gives every pin a stub
-  to its gcell centre (3.7 um a cell pin) and the layer table divides
-  Metal2 by its routed length. The other layers are within 1.9%. The
-  endpoint half has missed five attempts, the last three r14 (97 beyond
-  0.25 ns, mean +0.122 ns), r15 (173, mean -0.208 ns) and r16 (below). Timing the estimate and
-  extraction on the same paths (run records r14 estimate analysis and
-  r15) shows why: slow stages read fast (gone in r15), every fast stage
-  reads about 0.009 ns slow from the stubs, and long nets extract -23% to
-  +11% against the table by region, from coupling that a table per layer
-  cannot see. Run r16 (branch `layer-table`, not released) used a table
-  per micron of the estimate's own length: every layer within 1.3%, but
-  the worst endpoints read 0.290 ns fast on average (263 beyond 0.25 ns)
-  and the routed block came out at -0.469 ns before the ECO (SIGNOFF PASS
-  after it, +0.165 ns). With one
-  capacitance a micron for each layer the two halves cannot both be met
-  on this block, so the flow keeps r15's table (run record r16). `make
-  signoff` ends with a failed status for this item alone.
+- The RC correlation, both halves. Each layer is judged on the lengths
+  that the estimate on global routes itself uses. Metal2 reads +73.3%,
+  because the estimate gives every pin a stub to its gcell centre
+  (3.72 um a cell pin) and the layer table divides Metal2 by its routed
+  length; Metal4 reads -6.0%, and the other layers are within 2.5%. On the
+  500 worst setup endpoints before the ECO the estimate's slack lies
+  0.120 ns below extraction on average, and 15 differ by more than 0.25 ns
+  (largest 0.422 ns).
+  Long nets extract -23% to +11% against the table by region, from
+  coupling that a table per layer cannot see, so with one capacitance a
+  micron for each layer the two halves cannot both be met on this block
+  (run records r14 estimate analysis, r15 and r16). `make signoff` ends
+  with a failed status for this item alone.
 - The seven-cycle label-write limit is not held in four cases that the
   review table lists (rows 12 to 15), and once the label table is full the
   timing of the input and the output decides which runs take the overflow
   label (Yalu-SEG specification, section 3).
-- Control mutant 111 (109 before the RTL of f1141a2) survives (review row 28, which cannot change a port).
+- Control mutant 111 survives (review row 28, which cannot change a port).
   Sign-off sets such a mutant aside when it changes only an SRAM's pins
   while idle, but its proof for it did not finish, so it stays a
   survivor. Review row 26 (65,536 lines) is not forced by the bench. The
   case that kills mutant 25 assumes the allocation order of free labels
   and does not check it.
+- The workload run and the committed cases run at `LABELS` 128 only. The
+  inspection-frame close limit at larger capacities (Yalu-SEG
+  specification, section 1) rests on measurement m1, not on a bench run.
 - The hand-off Liberty model carries no OCV derate (`write_timing_model`
   leaves it out) and reads port setup better than the flat block
   (Yalu-SEG integration notes, section 8).
 - With `ECO=0`, the route stage still stops on any antenna net that its
-  repair rounds leave (none in r15).
-- Closed in r18: the hand-off SDC ends with a line that counts its
-  command lines, and the read-back rejects a copy cut at a command
-  boundary (`make handoff-fails`, 9 of 9).
+  repair rounds leave (none in r18).
 
 The block is one flat level, so no flat timing across levels is needed.
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 is the commit tagged `v1.3`, the head of main at its landing.
-Its block is run r15. The flow ran at twelve threads with
+Release 1.4 is the commit tagged `v1.4`. Its block is run r18. The flow
+ran at twelve threads with
 
     make THREADS=12 signoff SIGNOFF_ARGS=--record
 
-in a checkout of 174309d on a copy of r14's build folder. Synthesis was
-reused, since its inputs had not changed, and every stage from the link
-of the netlist on was redone. A first start at 0599d01 stopped at the
-placement check on three fixed pin registers that the new slew repair had
-sized up over their neighbours, which 174309d legalizes. While the run
-went on, the checkout moved to 892c0a6, which changes only own checks and
-the Makefile's list of them, so check-floorplan on the final database was
-run by hand after it. The run record (runs/r15_slew_limit.rst) gives the
-details.
+in a fresh clone of e907511 with an empty build folder, so every stage
+from synthesis on ran. Sign-off (`signoff run signoff/yalu_seg.toml -j 12
+--record`, excerpt in runs/excerpts/r18_signoff.txt, figures in
+runs/signoff.csv) gave SIGNOFF PASS with 29 checks passed and none open.
+The stage margins were met (+0.525, +0.304 and +0.051 ns), and the RC
+correlation misses both halves (pending). The run record
+(runs/r18_label_latency.rst) gives the details, and section 4 of it the
+rebuild of the same database on which the own checks and the tables of
+the integration notes were read.
 
-Sign-off (`signoff run signoff/yalu_seg.toml -j 12 --record`, excerpt in
-runs/excerpts/r15_signoff.txt, figures in runs/signoff.csv) gave SIGNOFF
-PASS with 29 checks passed and none open. The own checks of
-`make signoff` ran after it in the same run: stage margins met at every
-stage (+0.472, +0.313 and +0.156 ns), scan shift through all 8 chains and
-a broken chain caught, four-state with 22,168 checks and a missing reset
-caught, reset paths to the map SRAM (76 pins, setup +3.912 ns, hold
-+0.439 ns), the clock report at the slow and typical corners with its
-failure tests, the port path and power tables with their failure tests,
-and the RC correlation, which misses both halves (pending). The run's
-figures against release 1.2 are listed below.
-
-| Figure | Release 1.2 (r14) | Release 1.3 (r15) | Source |
-|---|---|---|---|
-| Slew limit before routing | 2.5 ns, 1.0 ns on global routes | 0.5 ns | flow |
-| Setup on extraction before the ECO | -0.289 ns | +0.156 ns | ECO stage |
-| ECO cells | 175 | 0 | ECO stage |
-| Setup after the ECO, extracted | +0.064 ns | +0.156 ns | finish, signoff slack |
-| Hold after the ECO, worst corner | +0.033 ns | +0.052 ns (fast corner, both modes) | signoff slack |
-| Clock pin slew, typical | 58.4 ps | 51.8 ps | make clock-report, signoff clocks |
-| Clock skew, clk, slow | 0.473 ns | 0.455 ns | make clock-report |
-| Cell area | 937,009 um2 | 954,532 um2 | signoff |
-| Power, workload (estimate) | 37.6 mW | 37.5 mW | signoff power |
-| RC correlation, endpoints | mean +0.122 ns, 97 beyond 0.25 ns | mean -0.208 ns, 173 beyond | make rc-correlation |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | signoff run |
-
-Release 1.2 (tag `v1.2`, run r14), release 1.1 (tag `v1.1`, run r12) and
-release 1.0 (tag `v1.0`, run r11) are superseded.
+Releases 1.3 (tag `v1.3`, run r15), 1.2 (tag `v1.2`, run r14), 1.1 (tag
+`v1.1`, run r12) and 1.0 (tag `v1.0`, run r11) are superseded.
 
 ## Flow deliverables
 
@@ -214,7 +179,7 @@ Each deliverable below is built from committed files by the command given.
 |---|---|---|
 | Technology set-up: kit views, don't-use list with a reason for each cell, clock-tree buffers (`sg13g2_buf_2/4/8`, root `buf_16`, for Liberty's fanout limit of 8), hold cells (delay cells and `buf_1/2`, kept from synthesis and setup repair), tie cells, fill cells (no decap after routing, which breaks spacing), tracks and layer adjustments | generator `flow/tech/make_tech.tcl`, output `build/tech/tech.tcl` | `make tech` |
 | Layer RC table of this block (per-layer R and C, per-corner scaling, via R, estimate before global routing, pin access wire) | `flow/yalu_seg/layer_rc.tcl`, generated by `flow/reports/rc_correlation.tcl` | `make layer-rc RC_RUN=... RC_COMMIT=...` on a routed and signed-off build |
-| RC correlation record (per-layer table and endpoint comparison) | `runs/excerpts/r15_rc_correlation.txt`, `runs/r15_slew_limit.rst` | `make rc-correlation` |
+| RC correlation record (per-layer table and endpoint comparison) | `runs/excerpts/r18_rc_correlation.txt`, `runs/r18_label_latency.rst` | `make rc-correlation` |
 | Estimate against extraction on the same paths, net capacitance by region | `runs/r14_estimate_density.rst`, scripts in `runs/r14_estimate/` | `runs/r14_estimate/sessions.tcl` and `compare.py` on a routed build |
 | Hand-off views: GDS with the kit's cells and SRAMs merged, netlist with and without supply pins, LEF abstract, Liberty and SPEF for the slow, typical and fast corners, SDC for `func` and `shift` standing alone, each read back, and the Liberty model's port slacks against the flat block | `build/yalu_seg/handoff/` | `make handoff` (and `make handoff-fails`) |
 | Integration notes and the generators of their tables (outline, pins, grid, clocks, chains, parasitics from the final database; worst port paths and power by part from sign-off's folder) | `doc/integration.rst`, `flow/reports/integration_tables.tcl`, `flow/reports/port_paths.py`, `flow/reports/power_parts.py` | `make integration-tables INTEGRATION_RUN=...`, `make port-paths`, `make power-parts` |
@@ -271,6 +236,7 @@ Other targets:
 | `make layer-rc` | the block's layer RC table from a routed, signed-off build |
 | `make port-paths`, `make power-parts` | the worst port paths and the power by part of the integration notes, from sign-off's folder, each with its failure test |
 | `make cases` | regenerates `tests/cases/` from the model |
+| `python3 runs/frames/measure.py` | line periods of inspection frames at several label capacities (measurement m1), in `build/frames` |
 
 `THREADS` pins the thread count of every OpenROAD run (default 4); runs
 repeat exactly only at a fixed count. `build/` is a plain folder in a fresh
