@@ -50,7 +50,7 @@ uncertainty unless a row says otherwise.
 | Hold after routing, every corner | at least 0 ns | +0.021 ns at the fast corner, both modes | r18, signoff slack |
 | Hold after clock tree, slow and fast | at least 0 ns | +0.188 and +0.098 ns | r18, clock-tree stage |
 | Pixel and ready registers | within 0.15 ns of the mean arrival | within 0.011 ns (slow) and 0.015 ns (typical) on the routed block | r18, make clock-report |
-| Port registers (sign-off) | within 0.5 ns of the mean (`clk`), 0.6 ns (`pclk`) | `clk` port registers within 0.162 ns (slow, func; 0.173 ns in shift), `pclk` within 0.132 ns | r18, signoff clocks |
+| Port registers (sign-off) | within 0.5 ns of the mean | `clk` port registers within 0.162 ns (slow, func; 0.173 ns in shift), `pclk` within 0.132 ns | r18, signoff clocks |
 | SRAM clock branch | about 0.5 ns early | 0.605 ns early (slow), 0.397 ns (typical) | r18, make clock-report |
 | Clock skew and insertion, clk | none | skew 0.444 ns, mean insertion 2.279 ns over 6,729 registers (slow) | r18, make clock-report |
 | Clock pin slew | 150 ps at the typical corner | 53.8 ps at the worst pin, none over | r18, make clock-report and signoff clocks |
@@ -76,7 +76,8 @@ The own checks of `make signoff` after the sign-off command (stage
 margins, scan shift, four-state, clock report at the slow and typical
 corners, reset paths, check-floorplan, RC correlation, port paths and power
 parts) and `make integration-tables` were read on r18's database, rebuilt
-in this form (run record r18, section 4).
+from an empty build folder with identical stage figures (run record r18,
+section 4).
 
 ## Closed and open
 
@@ -166,7 +167,9 @@ The stage margins were met (+0.525, +0.304 and +0.051 ns), and the RC
 correlation misses both halves (pending). The run record
 (runs/r18_label_latency.rst) gives the details, and section 4 of it the
 rebuild of the same database on which the own checks and the tables of
-the integration notes were read.
+the integration notes were read. At the tag `v1.4`, `runs/signoff.csv`
+still holds run r15's figures, so a sign-off run there without `--record`
+fails the record check; the head of main holds r18's.
 
 Releases 1.3 (tag `v1.3`, run r15), 1.2 (tag `v1.2`, run r14), 1.1 (tag
 `v1.1`, run r12) and 1.0 (tag `v1.0`, run r11) are superseded.
