@@ -107,8 +107,9 @@ N <= (564 - ``LABELS``) / 8 rounded down: 54 at ``LABELS`` 128, 45 at 200,
 
 The first line of a frame that follows a frame end closing 40 components
 takes 587 cycles at ``LABELS`` 255 offered back to back (518 at 128). The
-two paced periods of 570 cycles in each failing run are the first lines of
-the second and third frames, where the input catches up part of its lag.
+two paced periods of 570 cycles in each failing run belong to the second
+lines of the second and third frames, which follow a line end that closes
+nothing, so that the input catches up part of its lag there.
 
 A beat with two possible unions costs the input up to two cycles: 28 such
 beats 16 beats apart add 56 cycles to an empty line (574), and the same
