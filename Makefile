@@ -136,7 +136,7 @@ gpl: $(BLOCK)/gpl.odb
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
-.PHONY: check-floorplan cases ci signoff scan-sim four-state clock-report reset-paths rc-correlation layer-rc integration-tables port-paths power-parts
+.PHONY: gds-antenna gds-antenna-cases check-floorplan cases ci signoff scan-sim four-state clock-report reset-paths rc-correlation layer-rc integration-tables port-paths power-parts
 
 CHECK_DB ?= $(BLOCK)/gpl.odb
 
@@ -197,6 +197,22 @@ rc-correlation:
 	THREADS=$(THREADS) timeout 14400 openroad -no_init -no_splash -exit tests/rc_correlation_fails.tcl || status=1; \
 	exit $$status
 
+# Strict antenna check of the final GDS, with the metal and gates inside the
+# macros, each gate named from the final database; then the check on its
+# cases, which must fail the bad ones. The deck takes over half an hour.
+ANTENNA_GDS ?= $(BLOCK)/final.gds
+ANTENNA_ODB ?= $(BLOCK)/final.odb
+
+gds-antenna:
+	status=0; \
+	python3 flow/reports/gds_antenna.py --gds $(ANTENNA_GDS) --top $(DESIGN) --odb $(ANTENNA_ODB) \
+	    --work $(BLOCK)/gds_antenna --threads $(THREADS) --timeout 9000 || status=1; \
+	$(MAKE) gds-antenna-cases || status=1; \
+	exit $$status
+
+gds-antenna-cases:
+	tests/gds_antenna_fails.sh $(BUILD)/gds_antenna_cases
+
 # Worst port paths of the integration notes from sign-off's endpoint slacks
 port-paths:
 	status=0; \
@@ -245,6 +261,7 @@ signoff:
 	$(MAKE) rc-correlation || status=1; \
 	$(MAKE) port-paths || status=1; \
 	$(MAKE) power-parts || status=1; \
+	$(MAKE) gds-antenna || status=1; \
 	exit $$status
 
 clean-block:

@@ -60,6 +60,10 @@ four_state_checks() {
   make four-state
 }
 
+antenna_case_checks() {
+  make gds-antenna-cases
+}
+
 SIGNOFF_FUNCTION=${SIGNOFF_FUNCTION:-lock,design,bench,coverage,mutants}
 
 step model     model_checks
@@ -68,6 +72,7 @@ step flow      flow_to_global_placement
 step early     early_checks
 step floorplan floorplan_checks
 step fourstate four_state_checks
+step antenna   antenna_case_checks
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ] || { echo "failed steps:$failures"; exit 1; }

@@ -5,6 +5,7 @@
 
 source flow/lib/common.tcl
 source flow/lib/layout_checks.tcl
+source flow/lib/macro_diodes.tcl
 
 load_stage place
 read_constraints
@@ -19,6 +20,11 @@ source flow/yalu_seg/clock.tcl
 # so the constraints are read again with the tree in place.
 set ::clock_tree_built 1
 read_constraints
+
+# The SRAM clock pins have diodes from placement on, and the tree's leaf
+# nets to them are new, so their diodes go in now, before repair sees the
+# loads. Legalization after repair places them.
+place_macro_diodes
 
 # ----------------------------------------------------------------------------
 # Electrical repair
@@ -49,7 +55,7 @@ legalize_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin [expr {$cts(margin) + 0.05}]
 legalize_placement
-global_connect
+protect_macro_pins cts
 
 set folder [report_dir cts]
 check_placement -verbose -report_file_name $folder/check_placement.rpt

@@ -5,6 +5,7 @@
 
 source flow/lib/common.tcl
 source flow/lib/layout_checks.tcl
+source flow/lib/macro_diodes.tcl
 
 set folder [report_dir eco]
 
@@ -296,14 +297,15 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     set hold_worst  [hold_slack]
     set capacitance [sta::max_capacitance_violation_count]
     set antennas    [check_antennas -report_file $folder/antenna_before.rpt]
-    puts [format "eco: round %d, setup %.3f ns, hold %.3f ns, %d pins over capacitance, %d antenna nets on extraction" \
-              $round $setup_worst $hold_worst $capacitance $antennas]
+    set diode_gaps  [report_macro_diodes $folder/macro_diodes_before.rpt]
+    puts [format "eco: round %d, setup %.3f ns, hold %.3f ns, %d pins over capacitance, %d antenna nets on extraction, %d macro pins without a diode" \
+              $round $setup_worst $hold_worst $capacitance $antennas $diode_gaps]
     set overlaps    [fixed_overlaps $block]
     if {[dict size $overlaps]} {
         puts "eco: round $round, cells over fixed cells, placed again: [join [dict keys $overlaps] {, }]"
     }
     if {$setup_worst >= $route(margin) && $hold_worst >= 0.0 && $capacitance == 0 && $antennas == 0
-        && ![dict size $overlaps]} {
+        && $diode_gaps == 0 && ![dict size $overlaps]} {
         global_route -end_incremental
         break
     }
@@ -323,6 +325,11 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
         repair_holding_nets [list repair_timing -hold -hold_margin 0.03 -setup_margin $route(margin)]
     }
     puts [format "eco: round %d, setup %.3f ns after the repair, before routing" $round [setup_slack]]
+    # Diodes for macro pins and macro loads that the repair left without
+    # one, new ones only, since a diode moved to another net or removed
+    # would leave routed wires behind; legalization below places them with
+    # the other changed cells
+    place_macro_diodes 0 0
     # The repair sizes fixed pin registers in place too (r14's first round:
     # hold_record[59] and [60] to sdfrbpq_2 over their locked neighbours),
     # so the overlaps are found again after it
@@ -449,6 +456,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 }
 
 set antenna_nets [check_antennas -report_file $folder/antenna.rpt]
+set diode_gaps   [report_macro_diodes $folder/macro_diodes.rpt]
 
 set open_nets {}
 foreach net [$block getNets] {
@@ -456,9 +464,9 @@ foreach net [$block getNets] {
     if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
     if {[$net getWire] eq "NULL"} { lappend open_nets [$net getName] }
 }
-if {$markers || $antenna_nets || [llength $open_nets]} {
+if {$markers || $antenna_nets || [llength $open_nets] || $diode_gaps} {
     write_db [stage_odb eco.failed]
-    error "eco: $markers violations, $antenna_nets antenna nets and [llength $open_nets] unrouted nets after routing"
+    error "eco: $markers violations, $antenna_nets antenna nets, [llength $open_nets] unrouted nets and $diode_gaps macro pins without a diode after routing"
 }
 
 filler_placement $tech(fill_cells)

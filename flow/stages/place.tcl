@@ -6,6 +6,8 @@
 source flow/lib/common.tcl
 source flow/lib/scan.tcl
 source flow/lib/layout_checks.tcl
+source flow/lib/macro_diodes.tcl
+set macro_diode(clocks) 0
 
 load_stage floorplan
 read_constraints
@@ -45,6 +47,10 @@ scan_stitch
 # Each data port gets a buffer at its pin, so that no port drives or is
 # driven by logic across the die. The clock ports are left to the trees.
 buffer_ports -inputs -outputs -buffer_cell $place(port_buffer)
+
+# Diodes beside the inputs that SRAM outputs drive through cells placed
+# only now; legalization below moves them beside their cells
+place_macro_diodes
 global_connect
 
 check_layout gpl 0
@@ -86,7 +92,7 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin [expr {$place(margin) + 0.05}]
 legalize_placement
 optimize_mirroring
-global_connect
+protect_macro_pins place
 
 set folder [report_dir place]
 check_placement -verbose -report_file_name $folder/check_placement.rpt

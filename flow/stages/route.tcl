@@ -5,11 +5,16 @@
 
 source flow/lib/common.tcl
 source flow/lib/layout_checks.tcl
+source flow/lib/macro_diodes.tcl
 
 load_stage cts
 read_constraints
 set block  [ord::get_db_block]
 set folder [report_dir route]
+
+# Diodes for the macro pins and macro loads that the tree stage's repair
+# left without one
+protect_macro_pins route
 
 # ----------------------------------------------------------------------------
 # Global routing
@@ -40,7 +45,9 @@ check_antennas -report_file $folder/antenna_grt.rpt
 # only the nets they touch are routed again.
 proc reroute_moved_cells {} {
     global_route -start_incremental
+    place_macro_diodes
     legalize_placement
+    for {set pass 2} {$pass <= 3 && [place_macro_diodes]} {incr pass} { legalize_placement }
     global_route -end_incremental
 }
 
@@ -127,12 +134,15 @@ foreach net [$block getNets] {
     if {[$net getWire] eq "NULL"} { lappend open_nets [$net getName] }
 }
 
+set diode_gaps [report_macro_diodes $folder/macro_diodes.rpt]
+
 set handle [open $folder/routing.rpt w]
 puts $handle [format "%-28s %8s" Check Count]
 puts $handle [format "%-28s %8d" "Router violations"   $markers]
 puts $handle [format "%-28s %8d" "Antenna nets"        $antenna_nets]
 puts $handle [format "%-28s %8d" "Unrouted nets"       [llength $open_nets]]
 puts $handle [format "%-28s %8d" "Antenna repair rounds" $rounds]
+puts $handle [format "%-28s %8d" "Macro pins without diode" $diode_gaps]
 close $handle
 puts [exec cat $folder/routing.rpt]
 
@@ -141,9 +151,9 @@ puts [exec cat $folder/routing.rpt]
 # repaired there together with its own changes, and the ECO stage fails if
 # any remains.
 set eco_on [expr {[env_or FINISH_FROM route] eq "eco"}]
-if {$markers || ($antenna_nets && !$eco_on) || [llength $open_nets]} {
+if {$markers || ($antenna_nets && !$eco_on) || [llength $open_nets] || $diode_gaps} {
     write_db [stage_odb route.failed]
-    error "route: $markers violations, $antenna_nets antenna nets and [llength $open_nets] unrouted nets ([lrange $open_nets 0 4])"
+    error "route: $markers violations, $antenna_nets antenna nets, [llength $open_nets] unrouted nets ([lrange $open_nets 0 4]) and $diode_gaps macro pins without a diode"
 }
 if {$antenna_nets} {
     puts "route: $antenna_nets antenna nets left for the ECO stage"

@@ -255,6 +255,39 @@ foreach item [lmap entry [lsort -real -decreasing -index 0 $ordered] { lindex $e
 }
 
 # ----------------------------------------------------------------------------
+# Diodes at the SRAM pins
+# ----------------------------------------------------------------------------
+# Each SRAM input and each placed cell input that an SRAM output drives (the
+# capture registers just fixed) gets its diode now, in the free slot nearest
+# the pin, after the registers, so that the registers keep the slots in
+# front of their pins (flow/lib/macro_diodes.tcl says why). Inputs of cells
+# that global placement places get theirs after it.
+set diode_master [macro_diode_master]
+set diode_width  [$diode_master getWidth]
+set diode_pins   {}
+foreach pin [macro_diode_pins $block] {
+    set inst [[lindex $pin 0] getInst]
+    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] eq "FIRM"} { lappend diode_pins $pin }
+}
+set diode_index 0
+set diode_new   [lindex [macro_diode_match $block $diode_pins] 1]
+foreach pin $diode_new {
+    lassign $pin iterm kind px py tx ty
+    set slot [free_slot $tx $ty $diode_width]
+    if {$slot eq ""} { error "pin registers: no free site for a diode near [[$iterm getInst] getName]" }
+    lassign $slot cost x index
+    dict lappend row_used $index [list $x [expr {$x + $diode_width}]]
+    lassign [lindex $slot_rows $index] - - - y - orient
+    while {[$block findInst $macro_diode(prefix)$diode_index] ne "NULL"} { incr diode_index }
+    set diode [odb::dbInst_create $block $diode_master $macro_diode(prefix)$diode_index]
+    $diode setOrient $orient
+    $diode setLocation $x $y
+    $diode setPlacementStatus FIRM
+    [$diode findITerm [lindex $tech(antenna_cell) 1]] connect [$iterm getNet]
+}
+puts "pin registers: [llength $diode_new] diodes fixed beside [llength $diode_pins] SRAM pins and register inputs"
+
+# ----------------------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------------------
 # Straight-line distance from the register's centre to the nearest of its
