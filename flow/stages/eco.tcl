@@ -304,8 +304,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     if {[dict size $overlaps]} {
         puts "eco: round $round, cells over fixed cells, placed again: [join [dict keys $overlaps] {, }]"
     }
-    if {$setup_worst >= $route(margin) && $hold_worst >= 0.0 && $capacitance == 0 && $antennas == 0
-        && $diode_gaps == 0 && ![dict size $overlaps]} {
+    set limits_met [expr {$setup_worst >= $route(margin) && $hold_worst >= 0.0 && $capacitance == 0
+                          && $antennas == 0 && ![dict size $overlaps]}]
+    if {$limits_met && $diode_gaps == 0} {
         global_route -end_incremental
         break
     }
@@ -315,21 +316,27 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     # is held to 1.0 ns, as on global routes: in r13 the worst paths after
     # the ECO ran through sg13g2_nand3_1 and sg13g2_o21ai_1 stages that
     # switched in 1.2 ns under Liberty's 2.5 ns limit.
+    # A round that only lacks diodes repairs nothing: on r19's second round
+    # repair_design on the routed nets stopped at RSZ-0074 on over 50 nets
     set before [cell_states $block]
-    repair_holding_nets [list repair_design -cap_margin 20 -slew_margin 60]
-    size_capacitance_violators
-    if {$setup_worst < $route(margin)} {
-        repair_on_extraction $block $before $round $setup_target
-    }
-    if {[hold_slack] < 0.0} {
-        repair_holding_nets [list repair_timing -hold -hold_margin 0.03 -setup_margin $route(margin)]
+    if {!$limits_met} {
+        repair_holding_nets [list repair_design -cap_margin 20 -slew_margin 60]
+        size_capacitance_violators
+        if {$setup_worst < $route(margin)} {
+            repair_on_extraction $block $before $round $setup_target
+        }
+        if {[hold_slack] < 0.0} {
+            repair_holding_nets [list repair_timing -hold -hold_margin 0.03 -setup_margin $route(margin)]
+        }
     }
     puts [format "eco: round %d, setup %.3f ns after the repair, before routing" $round [setup_slack]]
     # Diodes for macro pins and macro loads that the repair left without
     # one, new ones only, since a diode moved to another net or removed
-    # would leave routed wires behind; legalization below places them with
-    # the other changed cells
-    place_macro_diodes 0 0
+    # would leave routed wires behind. Where no site is free within reach
+    # (r19: u_fifo1 A_DIN[63] by the record corner, which legalization
+    # then put out of reach), the diode stands fixed and the cells under it
+    # are placed again with the overlaps below.
+    place_macro_diodes 0 1
     # The repair sizes fixed pin registers in place too (r14's first round:
     # hold_record[59] and [60] to sdfrbpq_2 over their locked neighbours),
     # so the overlaps are found again after it
