@@ -251,7 +251,9 @@ def main():
     parser.add_argument("--out")
     args = parser.parse_args()
 
-    work = Path(args.work)
+    # Absolute, since KLayout resolves a relative report path against the
+    # folder of the input GDS
+    work = Path(args.work).resolve()
     work.mkdir(parents=True, exist_ok=True)
     out = Path(args.out) if args.out else work / "antenna.rpt"
     try:
