@@ -39,6 +39,8 @@ r15    Slew 0.5 ns, sign-off        ECO         +0.156    0.000     +0.052    0 
 r16    Table per estimate length    ECO         +0.165    0.000     +0.011    0           0      950,910
 r17    RTL of f1141a2, empty build  global rt.  +0.040    0.000     +0.020    0           n/a    n/a
 r18    Release 1.4, RTL e907511     ECO         +0.051    0.000     +0.021    0           0      981,788
+r19    Diodes at the SRAM pins      ECO         +0.200    0.000     +0.057    0           0      1,002,754
+r20    Release 1.5, flow d737255    ECO         +0.200    0.000     +0.057    0           0      1,002,754
 =====  ===========================  ==========  ========  ========  ========  ==========  =====  ===============
 
 2. Records
@@ -63,4 +65,5 @@ The records below give the cause and the fix of each decision.
 * r15_slew_limit.rst: slew held to 0.5 ns before routing and legalization beside fixed pin registers, setup met on extraction without the ECO's repair, release 1.3 at SIGNOFF PASS, the RC correlation's endpoint offset moved from +0.122 to -0.208 ns
 * r16_layer_table.rst: the layer table per micron of the estimate's own length (branch layer-table), layer half met, endpoints read 0.29 ns fast, the ECO repaired -0.469 ns, SIGNOFF PASS, not released
 * r18_label_latency.rst: the label-latency and snapshot RTL, run r17 stopped when a probe found the prefetch restart hold, run r18 from an empty build, release 1.4 at SIGNOFF PASS; r18 rebuilt with the same figures, its own checks read and its sign-off figures recorded
+* r19_macro_diodes.rst: antenna diodes at the SRAM pins and the strict antenna check of the GDS (release 1.4's GDS fails it at 225.1), run r19 and its sign-off, run r20 from an empty build folder, release 1.5 at SIGNOFF PASS
 * m1_inspection_frames.rst: measurement m1, line periods of inspection frames at ``LABELS`` 128 to 255 with the testbench (script in frames/), the close limit (564 - ``LABELS``) / 8 and the cost of adjacent beats with two possible unions
