@@ -632,9 +632,9 @@ rewrite), which must close in one 8.70 ns cycle.
 
 The constraints of the two modes contain 22 timing exceptions. Each of them
 is listed below with the number of endpoints it covered at the slow corner
-in sign-off run r14. Sign-off of run r18 (the RTL of commit e907511) gives
-9,352 excepted endpoints in all, 20 more than run r14, and its rows were not
-counted again.
+in sign-off run r14. Sign-off of run r20 (the RTL of commit e907511, with
+antenna diodes at the SRAM pins) gives 9,334 excepted endpoints in all, 2
+more than run r14, and its rows were not counted again.
 
 ======  =========================  ============  =========  ==============================
 Mode    Exception                  Paths         Endpoints  Reason
