@@ -16,14 +16,14 @@ IHP SG13G2 with nine SRAM macros of the PDK. It runs its core on ``clk`` at
 asynchronous. The ports, registers and ordering rules are given in the
 Yalu-SEG interface, and the design in the Yalu-SEG specification.
 
-The figures of these notes come from run r18, the build of release 1.4
-(commit e907511), and from its sign-off run. Sign-off of run r18 gave
+The figures of these notes come from run r20, the build of release 1.5
+(commit d737255), and from its sign-off run. Sign-off of run r20 gave
 SIGNOFF PASS, with all 29 checks passed and none open. The block is not
 signed off, because the block's own RC correlation check misses both its
 halves. The open items are listed in section 9. The tables of the outline,
 the signal pins, the supply straps and pins, the clock insertion delay and
 the scan chains were written by ``flow/reports/integration_tables.tcl`` from
-the final database of run r18 (sha256 4e29620b...2980c2), and the worst port
+the final database of run r20 (sha256 67fec23c...65219a), and the worst port
 paths and the power by part by ``flow/reports/port_paths.py`` and
 ``flow/reports/power_parts.py`` from its sign-off folder. They are pasted
 here unchanged and are written again for a later run with the following
@@ -39,10 +39,10 @@ abstract view.
 
 The hand-off views are written by ``make handoff`` and read back once each
 by the tool that will use them. They are listed below with the read-back
-result of run r18.
+result of run r20.
 
 ======================  =============================================  =========
-View                    File under ``build/yalu_seg/handoff``          Run r18
+View                    File under ``build/yalu_seg/handoff``          Run r20
 ======================  =============================================  =========
 Layout                  ``yalu_seg.gds``                               Read back
 Abstract                ``yalu_seg.lef``                               Read back
@@ -53,10 +53,23 @@ Constraints             ``yalu_seg_func.sdc``, ``yalu_seg_shift.sdc``  Read back
 Timing models           ``yalu_seg_CORNER.lib``, three corners         Read back
 ======================  =============================================  =========
 
+Every SRAM signal input and every cell input that an SRAM output drives has
+an antenna diode (``sg13g2_antennanp``) beside it. The strict antenna check
+of the GDS (``make gds-antenna``) runs a copy of the kit's KLayout antenna
+deck, made at run time, in which a diode or driver counts only from the
+layer that joins it, and it includes the gates and wire inside the SRAMs.
+On the GDS of run r20 it finds no ratio over 220. Two nets stand between
+the technology LEF's limit of 200 and 220, the inputs of ``_68772_``
+(``sg13g2_mux2_1``) at 201.9 on Metal4 and those of ``_75868_``
+(``sg13g2_o21ai_1``) at 200.7 on Metal5, and neither is an SRAM net.
+
+The sign-off DRC does not check density and takes the SRAMs as black boxes,
+so the chip's DRC with fill must cover the block.
+
 2. Outline and pins
 ===================
 
-The outline of run r18 is listed below, in um from the die origin.
+The outline of run r20 is listed below, in um from the die origin.
 
 =============  ====================================
 Item           Value
@@ -74,11 +87,13 @@ openings at the signal pins on Metal2 and Metal3, and TopMetal1 everywhere
 except at the supply pins. The chip therefore routes over the block on
 TopMetal2 only.
 
-Every signal pin lies on a die edge. The 206 signal pins of run r18 are
-listed below by edge and layer, in the order of increasing coordinate along
-each edge. A bus range runs from the first pin to the last (``pix_data[0:31]``
-starts with bit 0 at the lowest y), and the coordinates are pin centres in
-um. The north edge has no pin.
+Every signal pin lies on a die edge, and the north edge has none. A bus is
+listed in the order of its pins, so ``pix_data[0:31]`` has bit 0 at the
+lowest y.
+
+The 206 signal pins of run r20 are listed below by edge and layer, in the
+order of increasing coordinate along each edge. A bus range runs from the
+first pin to the last, and the coordinates are pin centres in um.
 
 =====  ======  =================  ====  =================  =================  ==========  ===========
 Edge   Layer   Ports              Pins  First              Last               Pitch (um)  Shape (um)
@@ -140,12 +155,14 @@ south  Metal2  apb_prdata[10:19]  10    (529.44, 0.36)     (551.04, 0.36)     2.
 ========
 
 The block has one supply, VDD at 1.2 V nominal, and VSS. The SRAM array
-supply (``VDDARRAY!``) is tied to VDD inside the block. The supply rails and
-straps of run r18 are listed below from the special wires of the grid,
-without the fill patches under the stacked vias. Lines counts the distinct
-centrelines, the pitch is the most frequent distance between neighbouring
-centrelines of one net, and the offset is the first centreline from the die
-origin. The Metal5 straps lie over the SRAM macros only.
+supply (``VDDARRAY!``) is tied to VDD inside the block. The Metal5 straps
+lie over the SRAM macros only.
+
+The supply rails and straps of run r20 are listed below from the special
+wires of the grid, without the fill patches under the stacked vias. Lines
+counts the distinct centrelines, the pitch is the most frequent distance
+between neighbouring centrelines of one net, and the offset is the first
+centreline from the die origin.
 
 ===  =========  =====  ==========  ==========  =====  ==========  ===========  ============
 Net  Layer      Kind   Direction   Width (um)  Lines  Pitch (um)  Offset (um)  Longest (um)
@@ -159,7 +176,7 @@ VSS  TopMetal1  strap  vertical    3.20        28     75.60       28.98        1
 ===  =========  =====  ==========  ==========  =====  ==========  ===========  ============
 
 The TopMetal1 straps are the supply pins of the block. The supply pins of
-run r18 are listed below.
+run r20 are listed below.
 
 ===  =========  ======  ==============
 Net  Layer      Shapes  Shape (um)
@@ -176,71 +193,73 @@ The static IR-drop limit of the block is 3% of the supply on each rail
 (36 mV at 1.2 V), counted from its TopMetal1 pins to the cell and SRAM pins.
 The drop of the chip's grid up to those pins adds to it, so the chip must
 hold its own grid within the chip's limit less the block's 3%. The figures of
-run r18 are listed below. They are estimates, because the instance power
+run r20 are listed below. They are estimates, because the instance power
 comes from the typical corner alone.
 
 ======  ============  ===================  ===============================
-Rail    Limit         Drop, run r18        Worst point (um)
+Rail    Limit         Drop, run r20        Worst point (um)
 ======  ============  ===================  ===============================
-VDD     3% (36 mV)    0.944 mV (0.079%)    ``clock_record_delay35327``
+VDD     3% (36 mV)    0.940 mV (0.078%)    ``clock_record_delay35110``
                                            (17.24, 528.75)
-VSS     3% (36 mV)    0.858 mV (0.072%)    ``delaybuf_31_clk``
-                                           (306.00, 397.29)
+VSS     3% (36 mV)    1.17 mV (0.097%)     ``hold36236``
+                                           (533.96, 585.69)
 ======  ============  ===================  ===============================
 
 Sign-off gives the node voltages to 1 uV. At that resolution the worst VDD
 figure is shared by three more pins within 6 um of its point, and the
-worst VSS figure by ten more within 17 um.
+worst VSS figure by one more within 3 um.
 
-The power of run r18 is listed below by part, from sign-off's power of
+The power of run r20 is listed below by part, from sign-off's power of
 each instance in the testbench's workload run at 115 MHz with the typical
 corner (1.20 V, 25 C) and the typical SRAM views. It was written by
 ``make power-parts``, whose parts sum to sign-off's total. The figures are
 estimates. The activity comes from a simulation without cell delays, so
-glitch power is left out. The mean supply current is about 29.9 mA. The
+glitch power is left out. The mean supply current is about 30.8 mA. The
 clock network counts the tree buffers and the clock gates, and the
 registers count their own clock pins.
 
 ===================  ==========
 Part                 Power (mW)
 ===================  ==========
-Clock network        14.04
-Registers            14.67
-Combinational logic  0.79
+Clock network        15.07
+Registers            14.68
+Combinational logic  0.78
 SRAM macros          6.43
-Total                35.93
+Total                36.96
 Of which leakage     0.015
 ===================  ==========
 
 4. Clocks
 =========
 
-The clock insertion delay of run r18 is listed below, from the clock pin to
-the register clock pins with sign-off's extracted parasitics of each corner.
-Each arrival is taken midway between the early and the late edge, so that
-the 5% derates cancel. The SRAM clock pins hang on their own branch of the
-``clk`` tree and are counted apart, and the SRAM lead is the register mean
-less the SRAM mean. The Yalu-SEG specification, section 10, asks for a lead
-of about 0.5 ns at the slow corner.
+The SRAM clock pins hang on a branch of the ``clk`` tree of their own. The
+Yalu-SEG specification, section 10, asks for them to lead the registers by
+about 0.5 ns at the slow corner.
+
+The clock insertion delay of run r20 is listed below, from the clock pin to
+the register clock pins, midway between the early and late arrival so that
+the 5% derates cancel. It is measured with sign-off's extracted parasitics
+(build/signoff/yalu_seg/parasitics). The SRAM clock pins are counted apart,
+and the lead is the register mean less the SRAM mean.
 
 =====  ======================  =========  ========  =========  ========  =====  ==============  ==============
 Clock  Corner                  Registers  Min (ns)  Mean (ns)  Max (ns)  SRAMs  SRAM mean (ns)  SRAM lead (ns)
 =====  ======================  =========  ========  =========  ========  =====  ==============  ==============
-clk    slow (1.08 V, 125 C)    6729       2.062     2.279      2.507     13     1.674           0.605
-clk    typical (1.20 V, 25 C)  6729       1.308     1.432      1.589     13     1.035           0.397
-clk    fast (1.32 V, -40 C)    6729       0.867     0.956      1.074     13     0.682           0.274
-pclk   slow (1.08 V, 125 C)    283        1.002     1.134      1.207     0      -               -
-pclk   typical (1.20 V, 25 C)  283        0.635     0.719      0.770     0      -               -
-pclk   fast (1.32 V, -40 C)    283        0.418     0.474      0.510     0      -               -
+clk    slow (1.08 V, 125 C)    6729       2.074     2.255      2.504     13     1.694           0.562
+clk    typical (1.20 V, 25 C)  6729       1.300     1.420      1.578     13     1.048           0.372
+clk    fast (1.32 V, -40 C)    6729       0.857     0.950      1.071     13     0.691           0.259
+pclk   slow (1.08 V, 125 C)    283        1.149     1.380      1.464     0      -               -
+pclk   typical (1.20 V, 25 C)  283        0.729     0.876      0.932     0      -               -
+pclk   fast (1.32 V, -40 C)    283        0.481     0.582      0.620     0      -               -
 =====  ======================  =========  ========  =========  ========  =====  ==============  ==============
 
 The port budgets of section 5 are counted from the mean arrival at the
 registers, not from the clock pin. The chip's tree must therefore deliver
 the clock edge to the block's ``clk`` and ``pclk`` pins earlier than to its
-own registers by the mean insertion delay of the corner. In run r18 the 36
-pixel port registers stay within 0.011 ns of the ``clk`` mean at the slow
-corner (0.015 ns typical), and the 69 record registers within 0.162 ns
-(0.122 ns typical). The record port logic has a branch of its own from the
+own registers by the mean insertion delay of the corner. In run r20 the 36
+pixel port registers stay within 0.039 ns of the ``clk`` mean at the slow
+corner (0.029 ns typical), and the 69 record registers within 0.181 ns
+(0.127 ns typical). The record port logic has a branch of its own from the
 clock pin, delayed to the register mean (Yalu-SEG specification, section
 10). The slacks of the port paths below include these offsets.
 
@@ -296,7 +315,7 @@ shift  ``rst_n``, ``presetn``          At most 40.0 ns from the pin, no hold che
 shift  ``scan_en``, ``scan_mode``      Held at 1
 =====  ==============================  =============================================
 
-The worst port paths of run r18 at sign-off are listed below, from the
+The worst port paths of run r20 at sign-off are listed below, from the
 endpoint slacks of every corner, as written by ``make port-paths``. Every
 port path is met. Where another path of the same check is the worst at
 some corner, it has a row of its own, with a dash at the corners where it
@@ -308,17 +327,18 @@ endpoint whose worst path starts at a register is not listed.
 Check                 Worst port path                                           Slow     Typical  Fast
                                                                                 (ns)     (ns)     (ns)
 ====================  ========================================================  =======  =======  =======
-func output setup     ``pix_ready``                                             +2.132   +2.397   +2.533
-func output hold      ``apb_pslverr``                                           +0.430   +0.247   +0.157
-func input setup      ``rec_tready`` to the gate of ``u_rec_fifo.u_hold_gate``  +0.836   -        -
-func input setup      ``pix_data[15]`` to ``u_pix_in.port_data[15]``            -        +1.915   +2.215
-func input hold       ``apb_paddr[2]`` to ``u_cdc.cmd_kind[1]``                 +0.491   +0.273   +0.150
-func input recovery   ``presetn`` to ``u_pclk_reset.second_stage``              +20.389  +20.162  +20.035
-shift output setup    ``scan_out[6]``                                           +27.856  +28.560  +28.961
-shift output hold     ``apb_pslverr``                                           +0.430   +0.247   +0.157
-shift input setup     ``apb_paddr[10]`` to the gate of ``u_apb.u_rdata_gate``   +23.401  +25.969  +27.410
-shift input hold      ``apb_paddr[2]`` to ``u_cdc.cmd_kind[1]``                 +0.491   +0.273   +0.150
-shift input recovery  ``presetn`` to ``u_apb.rdata[31]``                        +36.906  +38.064  +38.719
+func output setup     ``pix_ready``                                             +2.142   +2.394   +2.523
+func output hold      ``apb_pslverr``                                           +0.352   +0.184   +0.107
+func input setup      ``rec_tready`` to the gate of ``u_rec_fifo.u_hold_gate``  +0.958   -        -
+func input setup      ``pix_data[16]`` to ``u_pix_in.port_data[16]``            -        +1.904   +2.216
+func input hold       ``apb_paddr[2]`` to ``u_cdc.cmd_kind[1]``                 +0.391   +0.216   +0.114
+func input recovery   ``presetn`` to ``u_pclk_reset.second_stage``              +20.539  +20.249  +20.088
+shift output setup    ``scan_out[6]``                                           +28.074  +28.708  +29.063
+shift output hold     ``apb_pslverr``                                           +0.352   +0.184   +0.107
+shift input setup     ``apb_paddr[10]`` to the gate of ``u_apb.u_rdata_gate``   +22.867  +25.661  +27.237
+shift input hold      ``scan_in[3]`` to ``u_emit.record[22]``                   +0.338   +0.167   +0.075
+shift input recovery  ``presetn`` to ``u_apb.rdata[24]``                        +37.122  +38.221  -
+shift input recovery  ``presetn`` to ``u_apb.rdata[21]``                        -        -        +38.836
 ====================  ========================================================  =======  =======  =======
 
 6. Resets and test mode
@@ -372,21 +392,22 @@ Capture is not a mode of the constraints, so sign-off does not time it.
 
 The eight chains do not mix clocks and do not end on the first stage of a
 synchronizer (Yalu-SEG specification, section 9). Each tail leaves through an
-AND gate with ``scan_en``, so ``scan_out`` is low outside shift. The 7,012
-scan flops of run r18 stand on the chains listed below. The length is the sum
-of the distances between neighbouring flops in x and y.
+AND gate with ``scan_en``, so ``scan_out`` is low outside shift.
+
+The 7012 scan flops of run r20 stand on the 8 chains listed below. The
+length is the sum of the distances between neighbouring flops in x and y.
 
 =====  =====  =====  ==========  ===========  ===========
 Chain  Clock  Flops  Scan input  Scan output  Length (um)
 =====  =====  =====  ==========  ===========  ===========
-0      clk    960    scan_in[0]  scan_out[0]  27077
-1      clk    963    scan_in[1]  scan_out[1]  27266
-2      clk    962    scan_in[2]  scan_out[2]  30990
-3      clk    961    scan_in[3]  scan_out[3]  33436
-4      clk    961    scan_in[4]  scan_out[4]  32333
-5      clk    961    scan_in[5]  scan_out[5]  34890
-6      clk    961    scan_in[6]  scan_out[6]  32190
-7      pclk   283    scan_in[7]  scan_out[7]  13699
+0      clk    960    scan_in[0]  scan_out[0]  27391
+1      clk    962    scan_in[1]  scan_out[1]  27501
+2      clk    963    scan_in[2]  scan_out[2]  32233
+3      clk    961    scan_in[3]  scan_out[3]  32893
+4      clk    961    scan_in[4]  scan_out[4]  32295
+5      clk    961    scan_in[5]  scan_out[5]  34787
+6      clk    961    scan_in[6]  scan_out[6]  32294
+7      pclk   283    scan_in[7]  scan_out[7]  12994
 =====  =====  =====  ==========  ===========  ===========
 
 A load of the longest chain takes 963 shift cycles, or 38.5 us at 40 ns.
@@ -408,8 +429,8 @@ typical    ``typ_1p20V_25C``             ``typ_1p20V_25C``            nominal
 fast       ``fast_1p32V_m40C``           ``fast_1p32V_m55C``          0.88 x nominal
 =========  ============================  ===========================  ================
 
-In run r18 the slow, typical and fast SPEF carry 758.88, 677.57 and
-596.26 pF of capacitance in all, 1.12 and 0.88 times the typical.
+In run r20 the slow, typical and fast SPEF carry 773.67, 690.77 and
+607.88 pF of capacitance in all, 1.12 and 0.88 times the typical.
 
 The SRAMs have views of their own at every corner, so no timing figure
 rests on a typical-only SRAM model. The fast SRAM view is characterized at
@@ -443,58 +464,75 @@ The clock insertion delay is folded into the arcs of the model, so the
 latencies of section 4 must not be added to the model's clock pins again.
 
 Each model is checked against the flat block of its corner at every port
-with the func constraints. The largest differences of run r18 are listed
+with the func constraints. The largest differences of run r20 are listed
 below as model slack less flat slack, so a positive figure means that the
 model reads the port better than the flat block.
 
 =========  ==========================  ===========================  ========================
 Corner     Setup, clocked ports (ns)   Setup, bounded ports (ns)    Hold (ns)
 =========  ==========================  ===========================  ========================
-slow       +0.239 (``apb_paddr[10]``)  +1.686 (``rst_n``)           +0.231 (``rec_tready``)
-typical    +0.146 (``apb_paddr[10]``)  +0.964 (``rst_n``)           +0.133 (``rec_tready``)
-fast       +0.096 (``apb_paddr[10]``)  +0.568 (``rst_n``)           +0.079 (``rec_tready``)
+slow       +0.312 (``apb_paddr[4]``)   +1.633 (``rst_n``)           +0.221 (``rec_tready``)
+typical    +0.192 (``apb_paddr[4]``)   +0.944 (``rst_n``)           +0.125 (``rec_tready``)
+fast       +0.123 (``apb_paddr[11]``)  +0.567 (``rst_n``)           +0.073 (``rec_tready``)
 =========  ==========================  ===========================  ========================
 
 The model is optimistic at every timed input, for setup and hold, and on
-output setup. It is pessimistic only on output hold, by up to 0.093 ns at
-the slow corner (``rec_tdata[2]``). The bounded ports (``rst_n``,
-``presetn`` and ``scan_in[7:0]``) carry no hold check in either view. Port
-paths with less slack than the differences above must therefore be timed
-flat, from ``yalu_seg.v``, the SPEF of the corner and the func
-constraints.
+output setup. It is pessimistic only on output hold, by up to 0.089 ns at
+the slow corner (``rec_tlast`` and twelve ``rec_tdata`` bits). The bounded
+ports (``rst_n``, ``presetn`` and ``scan_in[7:0]``) carry no hold check in
+either view. Port paths with less slack than the differences above must
+therefore be timed flat, from ``yalu_seg.v``, the SPEF of the corner and the
+func constraints.
 
 9. Open items
 =============
 
-Run r18 meets setup with +0.051 ns and hold with +0.021 ns on extraction
-of the routed block, so the ECO stage has nothing to repair. Its worst
-register clock pin has a slew of 53.8 ps at the typical corner, with none
-over 150 ps.
+On extraction the routed block of run r20 reads -0.153 ns of setup slack at
+the slow corner and +0.057 ns of hold slack at the fast corner. The ECO
+stage repairs setup in its first round, and sign-off finds +0.200 ns of
+setup and +0.057 ns of hold slack on the final block. Its worst register
+clock pin has a slew of 46.7 ps at the typical corner, with none over
+150 ps.
 
 The RC correlation is missed in both halves. Each layer is judged on the
 lengths that the estimate on global routes itself uses, including the stub
-from each pin to its gcell centre (3.72 um a cell pin in run r18). On those
-lengths Metal2 reads 73.3% above extraction.
+from each pin to its gcell centre (3.71 um a cell pin in run r20). On those
+lengths Metal2 reads 70.5% above extraction.
 
-The items still open in run r18 are listed below with their effect on
-integration. They come from the block's pending list (``signoff/pending``),
-the notes of the sign-off run and the open items of the Yalu-SEG README.
+The items still open in run r20 are listed below with their effect on
+integration. They come from the block's pending list, the notes of the
+sign-off run and the open items of the Yalu-SEG README.
 
 ==========================  ========================================  ==================================
-Item                        Run r18                                   Effect on integration
+Item                        Run r20                                   Effect on integration
 ==========================  ========================================  ==================================
-RC correlation, layers      Metal2 estimated at 224.37 pF against     None outside the block, because
-                            129.47 pF extracted (+73.3%), Metal4 at   sign-off times the block from its
-                            131.75 pF against 140.20 pF (-6.0%), the  own extraction
-                            other layers within 2.5%
-RC correlation, endpoints   15 of the 500 worst setup endpoints       None outside the block, because
-                            before the ECO differ from extraction     sign-off times the block from its
-                            by more than 0.25 ns (mean -0.120 ns,     own extraction
-                            largest 0.422 ns)
-Density                     Not checked by the sign-off DRC, which    The chip's DRC with fill must
-                            also takes the SRAMs as black boxes       cover the block
-Label write limit           Not held in four cases of the Yalu-SEG    Functional, seen at the ports only
-                            design review, section 2                  as longer stalls of ``pix_ready``
-Overflow label              Once the label table is full, timing      Records of a frame with too many
-                            decides which runs take it                components depend on timing
+RC correlation, layers      Metal2 estimated at 230.20 pF against     None outside the block, because
+                            134.98 pF extracted (+70.5%), Metal4 at   sign-off times the block from its
+                            131.96 pF against 140.82 pF (-6.3%),      own extraction
+                            TopMetal1 at 8.34 pF against 7.91 pF
+                            (+5.5%), the other layers within 2.1%
+RC correlation, endpoints   1 of the 500 worst setup endpoints        None outside the block, because
+                            before the ECO differs from extraction    sign-off times the block from its
+                            by more than 0.25 ns (0.381 ns)           own extraction
+Label write limit           The seven-cycle limit is not held in      Functional, seen at the ports only
+                            four cases of the Yalu-SEG design         as longer stalls of ``pix_ready``.
+                            review, section 2. Once the label table   Records of a frame with too many
+                            is full, timing decides which runs take   components depend on timing.
+                            the overflow label.
+Control mutant 111          Survives sign-off's mutant run. It        None, because the mutant cannot
+                            reloads the held command data of          change a port
+                            ``yalu_classify`` on every command,
+                            which changes only the map SRAM's data
+                            pins while no write takes place
+                            (Yalu-SEG design review, section 2).
+Label capacity              The workload run and the committed cases  None for this block, which is built
+                            run at ``LABELS`` 128 only. The close     with ``LABELS`` 128
+                            limit at larger capacities rests on a
+                            measurement, not on a bench run
+                            (Yalu-SEG specification, section 1).
+Liberty model derate        The model carries no OCV derate           The chip's timing must apply its
+                            (section 8).                              own 5% derate and uncertainty to
+                                                                      the model arcs
+Antenna on the GDS          Two nets stand between 200 and 220 on     A chip check as strict as the
+                            the strict check (section 1).             block's will list both nets
 ==========================  ========================================  ==================================
