@@ -316,8 +316,8 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     # is held to 1.0 ns, as on global routes: in r13 the worst paths after
     # the ECO ran through sg13g2_nand3_1 and sg13g2_o21ai_1 stages that
     # switched in 1.2 ns under Liberty's 2.5 ns limit.
-    # A round that only lacks diodes repairs nothing: on r19's second round
-    # repair_design on the routed nets stopped at RSZ-0074 on over 50 nets
+    # A round that only lacks diodes repairs nothing, because repair_design
+    # on the routed nets can stop at RSZ-0074 on more than 50 nets
     set before [cell_states $block]
     if {!$limits_met} {
         repair_holding_nets [list repair_design -cap_margin 20 -slew_margin 60]
@@ -333,8 +333,8 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     # Diodes for macro pins and macro loads that the repair left without
     # one, new ones only, since a diode moved to another net or removed
     # would leave routed wires behind. Where no site is free within reach
-    # (r19: u_fifo1 A_DIN[63] by the record corner, which legalization
-    # then put out of reach), the diode stands fixed and the cells under it
+    # (by the record corner of u_fifo1, where legalization would push a new
+    # diode out of reach), the diode stands fixed and the cells under it
     # are placed again with the overlaps below.
     place_macro_diodes 0 1
     # The repair sizes fixed pin registers in place too (r14's first round:
