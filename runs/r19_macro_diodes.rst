@@ -195,3 +195,9 @@ endpoints moved from 0.120 ns slow to 0.054 ns fast. The cause of that
 shift was not analysed. The layer half still misses on the Metal2 pin
 stubs, and TopMetal1, with 52 mm of signal wire, reads +5.5%. The layer
 table was not changed and stays r15's.
+
+Two comments of ``flow/stages/eco.tcl`` were reworded after r20 (commit
+763883f, no command changed). The ECO stage, run again on r20's routed
+database with the new file at twelve threads, repaired the same 70 cells
+in its first round and wrote ``eco.odb`` with sha256 67fec23c...65219a,
+the same as r20's final database, so the finish stage was kept.

@@ -189,8 +189,11 @@ runs/signoff.csv) gave SIGNOFF PASS with 29 checks passed and none open.
 The stage margins were met (+0.505, +0.351 and +0.200 ns), the strict
 antenna check of the GDS passed (runs/excerpts/r20_gds_antenna.txt), and
 the RC correlation misses both halves (pending). The final database has
-sha256 67fec23c...65219a. The run record (runs/r19_macro_diodes.rst) gives the
-details: run r19 built the same flow first and was not kept.
+sha256 67fec23c...65219a. The tag differs from d737255 in documents and in
+two comments of the ECO stage, and the ECO stage run again at the tag wrote
+a database with the same sha256. The run record
+(runs/r19_macro_diodes.rst) gives the details; run r19 built the same flow
+first and was not kept.
 
 Releases 1.4 (tag `v1.4`, run r18), 1.3 (tag `v1.3`, run r15), 1.2 (tag
 `v1.2`, run r14), 1.1 (tag `v1.1`, run r12) and 1.0 (tag `v1.0`, run
